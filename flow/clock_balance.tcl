@@ -15,12 +15,15 @@ proc net_distance {net x y} {
   return $best
 }
 
-# Return the upright leaf nets below a root net, without its gated subtrees
+# A leaf net keeps to the SDC's fanout limit of 16: a driver and at most 15 loads before a sink joins
+set ::max_leaf_loads 16
+
+# Return the upright leaf nets below a root net with room for one more load, without its gated subtrees
 proc upright_leaves {root} {
   set leaves {}
   foreach item [tree_nets $root] {
     lassign $item net parity level kind
-    if {$kind == "leaf" && $parity == 0 && $level > 0} {
+    if {$kind == "leaf" && $parity == 0 && $level > 0 && [llength [$net getITerms]] <= $::max_leaf_loads} {
       lappend leaves $net
     }
   }

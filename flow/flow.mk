@@ -94,7 +94,7 @@ flow-floorplan-check: flow-synth flow-lib
 
 # Clock tree, routing and finishing of the chosen arrangement, from its repaired placement
 ROUTE_ARRANGEMENT ?= bands
-ROUTE_VARIANT ?= $(ROUTE_ARRANGEMENT)_route
+ROUTE_VARIANT ?= $(ROUTE_ARRANGEMENT)_final
 ROUTE_CORES ?= 8
 ROUTE_RESULTS = $(FLOW_WORK)/results/sky130hd/$(FLOW_DESIGN)/$(ROUTE_VARIANT)
 ROUTE_REPORTS = $(FLOW_WORK)/reports/sky130hd/$(FLOW_DESIGN)/$(ROUTE_VARIANT)
