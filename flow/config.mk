@@ -47,7 +47,11 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 # Synthesis for the 12.5 ns clock at the slow corner
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc -booth
+# -nofsm keeps every register in the RTL's own encoding: Yosys re-encoded the engines' 2-bit shift
+# registers as state machines whose bits took the names shift[1] and shift[2], and sign-off's RTL
+# comparison then matched them by name to the RTL's binary bits and found 132 registers that read them
+# differing
+export SYNTH_ARGS = -noabc -booth -nofsm
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan: the outline is computed from the netlist in PRE_FLOORPLAN_TCL
