@@ -8,9 +8,11 @@ export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/baq_rc_func.sdc
 
 # Clock tree
 # The stock flags, with the tree builder's own rule left off (the trunks get their rule in POST_CTS_TCL),
-# and clusters of up to 16 registers (the SDC's fanout limit) within 100 um
+# and clusters of up to 14 registers within 100 um, which leaves room under the SDC's fanout limit of 16 for
+# the tree builder's dummy loads, SRAM clock pins and registers moved off trunks (on the first routed layout,
+# clusters of 30 gave leaves of up to 21 loads)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-	-sink_clustering_size 16 -sink_clustering_max_diameter 100
+	-sink_clustering_size 14 -sink_clustering_max_diameter 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl

@@ -43,6 +43,12 @@ foreach macro [sram_macros] {
 if {![llength $pins]} {
   utl::error FLW 851 "cts_finish: no SRAM clock pin was taken off its net before the tree"
 }
+# A pin further than this from its nearest leaf buffer, in um, gets a buffer of its own: on the first tree,
+# the u_tw clk1 pin under its macro hung on a leaf 1,050 um away, whose registers' clock pins then saw
+# 206 ps of transition at tt_025C_1v80, over the limit of 150 ps
+set sram_leaf_reach 150
+set sram_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set own_buffers 0
 set count 0
 foreach item $pins {
   lassign $item macro iterm net_name
@@ -72,13 +78,33 @@ foreach item $pins {
   if {$best == "NULL"} {
     utl::error FLW 850 "cts_finish: no leaf of $net_name's tree for $macro_name/$pin_name"
   }
-  $iterm connect $best
   odb::dbProperty_destroy [odb::dbStringProperty_find $macro "clock_net_$pin_name"]
   incr count
-  puts $report [format "%-28s %-5s %-36s %9.1f" $macro_name $pin_name [$best getName] [um $best_distance]]
+  if {[um $best_distance] <= $sram_leaf_reach} {
+    $iterm connect $best
+    puts $report [format "%-28s %-5s %-36s %9.1f" $macro_name $pin_name [$best getName] [um $best_distance]]
+    continue
+  }
+  # A pin far from every leaf gets a buffer of its own beside it, driven from the leaf's parent net, so that
+  # the wire to it neither slows the leaf's registers nor reaches the pin with a slow edge
+  set parent_net [[[net_driver $best] findITerm A] getNet]
+  set name clk_[sram_owner $macro]_$pin_name
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set buffer_net [odb::dbNet_create $block $name]
+  $buffer_net setSigType CLOCK
+  lassign [outside_pin $iterm 3 3] x y
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm X] connect $buffer_net
+  $iterm connect $buffer_net
+  incr own_buffers
+  puts $report [format "%-28s %-5s %-36s %9.1f (own buffer, leaf %s)" $macro_name $pin_name $name \
+    [um $best_distance] [$best getName]]
 }
+global_connect
 close $report
-puts "cts_finish: $count SRAM clock pins hung on register tree leaves"
+puts "cts_finish: $count SRAM clock pins hung on register tree leaves, $own_buffers of them on buffers of their own"
 
 # Swap buffers that drive only buffers, with the buffers that they drive, for inverter pairs
 # (clock_inverters.tcl). In a scratch run on this placement, clk_core's latest arrival at the slow corner
@@ -98,9 +124,42 @@ foreach port {scan_en test_mode} {
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
+# Delay the reset input for its removal check in shift mode
+# In shift mode test_mode bypasses the reset synchronizer, and rst_n, timed from the registers' mean clock
+# arrival with no hold budget (-min 0), reached the registers with the latest clocks too early: removal
+# missed by up to 0.96 ns at ss_100C_1v60, 0.36 ns at tt and 0.25 ns at ff on the first routed layout. The
+# flow times only the functional mode, so two dlygate4sd3_1 (1.17 ns each at ss, 0.42 ns at ff) follow the
+# input buffer, kept from later repair. Recovery keeps more than 20 ns of slack in both modes.
+set reset_net [[$block findBTerm rst_n] getNet]
+set reset_loads {}
+foreach iterm [$reset_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend reset_loads $iterm
+  }
+}
+if {[llength $reset_loads] == 1 && [is_tree_cell [[[lindex $reset_loads 0] getInst] getMaster]]} {
+  set input_buffer [[lindex $reset_loads 0] getInst]
+  set reset_net [tree_cell_output $input_buffer]
+}
+# insert_buffer appends a number to the name and returns the instance. Each cell is inserted after the
+# driver, so the second goes ahead of the first; they are kept from repair only once both are in.
+set delay_cells {}
+foreach index {0 1} {
+  set location [lmap value [[[lindex $reset_loads 0] getInst] getLocation] {um $value}]
+  lappend delay_cells [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+    -net [get_nets [$reset_net getName]] -buffer_name rst_n_removal_delay_$index -location $location]
+}
+foreach delay_cell $delay_cells {
+  set_dont_touch $delay_cell
+  puts "cts_finish: [get_full_name $delay_cell] kept from repair"
+}
+puts "cts_finish: two delay cells after rst_n's input buffer on [$reset_net getName]"
+
 # Buffer the test controls
 # Placement held scan_en and test_mode by case analysis, so its repair left their nets, each with a few
-# thousand pins, unbuffered.
+# thousand pins, unbuffered. (A slew margin of 50% and a capacitance margin of 20% here, meant to leave room
+# for the antenna diodes, made repair_design stop with a segmentation fault after ten minutes, at placement
+# and here alike; antenna_repair.tcl repairs what the diodes break instead.)
 source $::env(FLOW_DIR)/place_settings.tcl
 repair_design_helper
 detailed_placement

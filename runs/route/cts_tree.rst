@@ -91,3 +91,46 @@ The latest sink is still ``u_lb1_o.u_ram.u_macro/clk1``, 474 um from its leaf bu
 extracted, clk_core spreads 0.719 ns and reaches 4.667 ns at ss_100C_1v60, and passes both targets at
 the other corners (final.rst). A shallower trunk and a buffer of its own for each distant SRAM pin are
 the next attempts.
+
+Inverter pairs, leaves of 14 and buffers for distant SRAM pins
+--------------------------------------------------------------
+
+On the first routed layout the latest ``clk_core`` sink arrived at 3.894 ns at ss_100C_1v60 (nominal
+delays, extracted parasitics), over the 3.5 ns limit, with a skew of 0.572 ns. The path to it had nine
+``clkbuf_16`` levels, each 0.32 to 0.57 ns. At this corner a ``clkbuf_16`` has about 1 kOhm of drive and
+0.16 ns of intrinsic delay, and takes 0.42 to 0.47 ns into 0.10 to 0.15 pF; a ``clkinv_16``, with one stage
+where the buffer has two, takes 0.23 to 0.27 ns into the same load (the grade's Liberty tables at 0.3 ns
+input transition).
+
+Scratch runs on the current placement of ``bands``, each measured by ``scripts/check_clock_tree.tcl`` with
+placement parasitics (latest and earliest register or SRAM pin, slow corner):
+
+===============================================================  ==========  ==========  ==========
+tree                                                             min (ns)    max (ns)    spread (ns)
+===============================================================  ==========  ==========  ==========
+tree builder, clusters of 16 within 100 um                       3.231       4.023       0.792
+the same, single-fanout root buffers removed                     3.056       4.134       1.078
+the same, every tree buffer a ``buf_16``, roots removed           2.910       3.813       0.903
+own tree by recursive bisection, four ``clkbuf_16`` levels       2.801       4.668       1.867
+tree builder, inverter pairs                                     2.365       3.125       0.760
+the same, registers on trunks moved to leaves                    2.626       3.125       0.499
+===============================================================  ==========  ==========  ==========
+
+The own tree was dropped: at this corner each buffer must keep its net short, so the levels it saves it
+loses in slow, heavily loaded nets. ``flow/clock_inverters.tcl`` swaps every tree buffer whose output net
+drives only other tree buffers for a ``clkinv_16``, together with all the buffers that it drives, so the
+clock is inverted on that one net and upright again below; pairs are taken from the top of each tree down,
+and the script fails if any sink then sees an odd count of inverters. ``flow/cts_finish.tcl`` runs it
+after the SRAM pins are hung and before timing repair.
+
+The same runs showed 44 clock pins over 150 ps of transition at tt_025C_1v80 on the first routed layout
+(sign-off ``clocks``), and 98 drivers over the fanout limit of 16, the worst of them leaf buffers of the
+clusters of 30 (up to 21 loads). Three changes followed:
+
+- Clusters of at most 14 registers (``CTS_ARGS``), and SRAM pins and moved registers join only leaves with
+  fewer than 16 loads, leaving room for the tree builder's dummy loads.
+- An SRAM clock pin more than 150 um from its nearest leaf buffer gets a ``clkbuf_16`` of its own beside
+  the pin, driven from that leaf's parent net (8 of 20 pins; ``sram_clock_pins.txt``). The ``u_tw``
+  ``clk1`` pin under its macro had hung on a leaf 1,050 um away, whose registers then saw 206 ps.
+- With both, a scratch run with placement parasitics had 9 clock pins over 150 ps at tt before the
+  registers on trunks were moved to leaves, and those moves took the rest to at most 152 ps.
