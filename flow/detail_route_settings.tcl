@@ -29,6 +29,24 @@ foreach port {clk_core hclk} {
 }
 puts "detail_route_settings: $trunks trunk nets, rule put back on $restored"
 
+# Take the placement blockages along the SRAM edges off again (global_route_settings.tcl)
+# They kept cells out of the routing cells at the SRAM edges during global routing and its repairs. Left in
+# place, they also keep filler cells out of the gaps between the fixed address drivers in those strips and
+# the taps beside them, which cuts a driver's n-well off from every tap: LVS found VDD in two pieces at
+# addr_driver_u_tw_addr1_0236/VPB on the first routed layout. Only the keep-out's blockage stays.
+set block [ord::get_db_block]
+set keepout [lmap value [keepout_box] {dbu $value}]
+set removed 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] == $keepout} {
+    continue
+  }
+  odb::dbBlockage_destroy $blockage
+  incr removed
+}
+puts "detail_route_settings: $removed placement blockages along the SRAM edges removed, [llength [$block getBlockages]] left"
+
 # Let the antenna repair after detailed routing accept the overflow at SRAM pins
 # Its incremental global routes otherwise stop with GRT-0232 (see antenna_repair.tcl).
 if {[info commands ::grt_repair_antennas] == ""} {
