@@ -53,7 +53,7 @@ synth: grade flow-synth
 include flow/flow.mk
 
 # The project's own layout checks (not in CI: they read the layout flow's databases)
-# ODB names the database, for example build/flow/results/sky130hd/baq_rc/bands_route/6_final.odb
+# ODB names the database, for example build/flow/results/sky130hd/baq_rc/bands_final/6_final.odb
 .PHONY: check-scan-flush check-clock-gates check-clock-tree check-clock-trunks test-checks
 check-scan-flush:
 	$(PYTHON) scripts/scan_flush.py $(ODB)
@@ -63,6 +63,26 @@ check-clock-tree:
 	CHECK_ODB=$(ODB) openroad -no_init -threads 2 -exit scripts/check_clock_tree.tcl
 check-clock-trunks:
 	CHECK_ODB=$(ODB) openroad -no_init -threads 2 -exit scripts/report_clock_trunks.tcl
+
+# The own checks on the final layout, with the flow's extracted parasitics for the clock tree, and the
+# floorplan check (keep-out, pins, outline) on it
+FINAL_ODB = $(ROUTE_RESULTS)/6_final.odb
+.PHONY: layout-checks
+layout-checks:
+	$(PYTHON) scripts/scan_flush.py $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) openroad -no_init -threads 2 -exit scripts/check_clock_gates.tcl
+	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(ROUTE_RESULTS)/6_final.spef openroad -no_init -threads 2 -exit \
+		scripts/check_clock_tree.tcl
+	CHECK_ODB=$(FINAL_ODB) openroad -no_init -threads 2 -exit scripts/report_clock_trunks.tcl
+	CHECK_ODB=$(FINAL_ODB) CHECK_CONFIG=flow/config.mk openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl
+
+# Every committed result from a clean checkout: the CI checks, both placed arrangements and their
+# comparison, the route of the chosen one with its picture and hand-off views, the own checks on the final
+# layout, and the whole sign-off run, recorded in runs/signoff.csv
+.PHONY: all-results signoff-all
+all-results: ci flow-compare flow-route handoff layout-checks signoff-all
+signoff-all:
+	$(SIGNOFF) run $(CONFIG) --record
 
 # Each check on a flow database and on copies with one fault put in, where it must fail
 test-checks:

@@ -119,8 +119,10 @@ flow-cts:
 flow-grt:
 	$(ROUTE_ORFS) SKIP_REPORT_METRICS=1 do-grt
 
+# Detailed routing runs at twelve threads
+DETAIL_ROUTE_CORES ?= 12
 flow-detail-route:
-	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 flow-finish:
 	$(ROUTE_ORFS) do-finish do-gds
