@@ -3,7 +3,7 @@
 
 # Each check runs on a database of the flow, where its result is printed, and on copies with one fault put in
 # by make_bad_input.tcl, where it must fail with the fault's message. Names given as arguments (scan,
-# gates, tree, trunks) run only those checks. PLACED_ODB, CTS_ODB and ROUTED_ODB choose the databases.
+# gates, tree, trunks, inverters) run only those checks. PLACED_ODB, CTS_ODB and ROUTED_ODB choose the databases.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -13,9 +13,9 @@ mkdir -p "$work"
 
 placed=${PLACED_ODB:-$results/grid/3_3_place_gp.odb}
 placed_report=${PLACED_REPORT:-$(dirname "${placed/\/results\//\/reports\/}")/scan_chains.txt}
-cts=${CTS_ODB:-$results/bands_route/4_cts.odb}
+cts=${CTS_ODB:-$results/bands_final/4_cts.odb}
 routed=${ROUTED_ODB:-$(ls -t $results/*/5_route.odb $results/*/5_2_route.odb 2>/dev/null | head -1)}
-selected=${*:-scan gates tree trunks}
+selected=${*:-scan gates tree trunks inverters}
 
 passed=0
 failed=0
@@ -98,6 +98,16 @@ if [[ " $selected " == *" tree "* ]]; then
   run_case tree_good any "slow: PASS hclk" tree "$work/cts.odb"
   make_bad early_sink "$work/cts.odb"
   run_case early_sink fail "slow: FAIL hclk .*skew" tree "$work/early_sink.odb"
+fi
+
+# Inverter pairs: no sink may see an inverted clock on the flow's tree, and one leaf inverter alone must be found
+inverters() {
+  CHECK_ODB=$1 BAD_KIND=${2:-} openroad -no_init -threads 2 -exit tests/checks/check_inverters.tcl
+}
+if [[ " $selected " == *" inverters "* ]]; then
+  run_case inverters_good pass "check_inverters: PASS clk_core" inverters "$work/cts.odb"
+  run_case single_inverter fail "check_inverters: FAIL clk_core: [0-9]+ sinks see an inverted clock" \
+    inverters "$work/cts.odb" single_inverter
 fi
 
 # Clock trunks, on the first routed database
