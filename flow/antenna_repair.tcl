@@ -1,6 +1,19 @@
-# Antenna repair after global routing
+# Antenna repair after global routing, a flow stage of its own
+#
+# Runs in a session of its own on the global-route step's database (5_1_grt.odb), saves that database as
+# 5_1_grt_before_antennas.odb, repairs, and writes 5_1_grt.odb and the guides again for detailed routing.
+# It was a hook at the end of the global-route step until a design-rule repair after the diodes stopped
+# that step twice, 70 minutes in: with global-routing parasitics repair_design refused them (EST-0104,
+# inconsistent parasitics state), and with placement parasitics the legalization inside the incremental
+# global route that follows stopped with a segmentation fault (GlobalRouter::addDirtyNet). No such repair
+# follows the diodes now; sign-off's electrical check judges what they break.
 
-# Save the routed state first, so that a failed repair can be studied without routing again
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+if {![grt::have_routes]} {
+  utl::error FLW 890 "antenna_repair: 5_1_grt.odb holds no global route"
+}
 write_db $::env(RESULTS_DIR)/5_1_grt_before_antennas.odb
 
 # Repair with margin
@@ -9,17 +22,9 @@ write_db $::env(RESULTS_DIR)/5_1_grt_before_antennas.odb
 # accept the overflow at SRAM pins that the global route accepted (GLOBAL_ROUTE_ARGS).
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
-
-# Repair the slew, capacitance and fanout that the diodes broke, as the flow's own repair after global
-# routing does, and protect any net that the new buffers leave too long
-estimate_parasitics -global_routing
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-repair_antennas -iterations 2 -ratio_margin 30 -allow_congestion
-check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-# Save the guides again with the diodes' nets
+# Save the guides, the database and its constraints with the diodes' nets
 write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -19,7 +19,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_settings.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # Route on with the overflow that remains at SRAM pins on a macro edge

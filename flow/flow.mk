@@ -115,9 +115,11 @@ flow-route-start:
 flow-cts:
 	$(ROUTE_ORFS) SKIP_REPORT_METRICS=1 do-cts
 
-# The global-route step's own metrics are skipped too: corner_views.tcl reports the final timing
+# The global-route step's own metrics are skipped too: corner_views.tcl reports the final timing. The
+# antenna repair follows in a session of its own (flow/antenna_repair.tcl).
 flow-grt:
 	$(ROUTE_ORFS) SKIP_REPORT_METRICS=1 do-grt
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_antennas
 
 # Detailed routing runs at twelve threads
 DETAIL_ROUTE_CORES ?= 12
