@@ -37,9 +37,9 @@ found, and what changed because of it:
    * - electrical
      - slew: 1,690 pins over at ss (worst 1.515 ns at a diode); capacitance: 27 pins, all SRAM ``dout1``
        pins (160 fF against 27.56 fF); fanout: 98 drivers, worst a leaf buffer with 21 loads
-     - diodes added after the last repair; read registers far from their pins; clusters of 30.
-       ``flow/cts_finish.tcl`` repairs with 50% slew and 20% capacitance margin,
-       ``flow/antenna_repair.tcl`` repairs again after the diodes, clusters are 14
+     - diodes added after the last repair; read registers far from their pins; clusters of 30. Clusters
+       are now 14. A repair with 50% slew and 20% capacitance margin before the diodes, and a repair after
+       them, were tried and dropped: both stopped the flow (``flow/antenna_repair.tcl``, ``runs/runs.rst``)
    * - drc
      - 9 ``nwell.2a`` (n-well spacing 1.27 um) at y = 530 um, above the south macros
      - gaps between fixed address drivers and taps left without filler cells, because the placement
