@@ -100,3 +100,65 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - 0 router markers, 0 antenna faults
      - -
      - ``route/final.rst``
+   * - ``bands_tree``: own ``clk_core`` tree by recursive bisection, on the current placement
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``route/cts_tree.rst`` (clk_core 2.801 to 4.668 ns at ss with placement parasitics; dropped)
+   * - ``bands_final``, first: inverter pairs; repair with 50% slew and 20% capacitance margin at global
+       route
+     - global route, stopped
+     - -0.02 (tree step)
+     - -
+     - +0.05 (tree step)
+     - 47
+     - -
+     - -
+     - this table: the global route's ``repair_design`` took 72 minutes (16 without margins) and the run was
+       stopped
+   * - ``bands``, synthesis with ``-nofsm``: placement
+     - placement
+     - -0.096
+     - -0.10
+     - not judged
+     - -
+     - -
+     - 484,138
+     - ``make flow-report-bands``; the first attempt stopped with a segmentation fault in ``repair_design``
+       with the same margins, and was resumed from global placement without them
+   * - ``bands_final``: tree step, first and second attempt
+     - clock tree, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table: a segmentation fault in ``repair_design`` with the margins; then ``insert_buffer`` refused
+       the second delay cell behind a first one already kept from repair (RSZ-3003)
+   * - ``bands_final``: global route, first attempt
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 127
+     - -
+     - -
+     - this table: ``repair_design`` after the antenna repair stopped with EST-0104 (inconsistent parasitics
+       state) and the step failed
+   * - ``bands_final``: global route, second attempt
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 127
+     - -
+     - -
+     - this table: with placement parasitics the same repair ran, and the legalization inside the
+       incremental global route after it stopped with a segmentation fault; its database from before the
+       antenna repair (``5_1_grt_before_antennas.odb``) was kept, the repair after the diodes dropped, and
+       the antenna repair made a stage of its own (``flow/antenna_repair.tcl``), run on that database

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/sky130hd/baq_rc/synth/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/baq_rc/bands_route/6_final.odb"
-gds = "build/flow/results/sky130hd/baq_rc/bands_route/6_final.gds"
+odb = "build/flow/results/sky130hd/baq_rc/bands_final/6_final.odb"
+gds = "build/flow/results/sky130hd/baq_rc/bands_final/6_final.gds"
 
 # Long-life Liberty copies made by scripts/longlife_grade.py
 [[corner]]
