@@ -88,9 +88,10 @@ foreach item $pins {
   # A pin far from every leaf gets a buffer of its own beside it, driven from the leaf's parent net, so that
   # the wire to it neither slows the leaf's registers nor reaches the pin with a slow edge
   set parent_net [[[net_driver $best] findITerm A] getNet]
+  # The net is named apart from the buffer: in the Verilog netlist a cell and a wire may not share a name
   set name clk_[sram_owner $macro]_$pin_name
   set buffer [odb::dbInst_create $block $sram_buffer_master $name]
-  set buffer_net [odb::dbNet_create $block $name]
+  set buffer_net [odb::dbNet_create $block clknet_[sram_owner $macro]_$pin_name]
   $buffer_net setSigType CLOCK
   lassign [outside_pin $iterm 3 3] x y
   $buffer setLocation [dbu $x] [dbu $y]

@@ -132,6 +132,12 @@ flow-finish:
 flow-route: flow-route-start
 	$(MAKE) --no-print-directory flow-cts flow-grt flow-detail-route flow-finish flow-route-image
 
+# Rename the SRAM clock buffers' nets apart from the buffers on a final database made before
+# cts_finish.tcl named them apart (flow/rename_clock_nets.tcl); bands_final of commit 1780324 is one
+.PHONY: flow-rename-clock-nets
+flow-rename-clock-nets:
+	RENAME_ODB=$(ROUTE_RESULTS)/6_final.odb openroad -no_init -exit flow/rename_clock_nets.tcl
+
 # Routed layout picture for the run records
 .PHONY: flow-route-image
 flow-route-image:
