@@ -69,7 +69,7 @@ check-clock-trunks:
 FINAL_ODB = $(ROUTE_RESULTS)/6_final.odb
 .PHONY: layout-checks
 layout-checks:
-	$(PYTHON) scripts/scan_flush.py $(FINAL_ODB)
+	$(PYTHON) scripts/scan_flush.py $(FINAL_ODB) --report $(FLOW_REPORTS)/$(ROUTE_ARRANGEMENT)/scan_chains.txt
 	CHECK_ODB=$(FINAL_ODB) openroad -no_init -threads 2 -exit scripts/check_clock_gates.tcl
 	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(ROUTE_RESULTS)/6_final.spef openroad -no_init -threads 2 -exit \
 		scripts/check_clock_tree.tcl

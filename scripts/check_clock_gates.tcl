@@ -182,6 +182,10 @@ foreach engine $engines {
     foreach load [clock_loads [dict get $pins GCLK]] {
       lassign $load iterm inversions
       set inst [$iterm getInst]
+      # An antenna diode that the router put on the gated clock is a load of the net, not a clocked pin
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
       if {![is_register $inst] || [[$iterm getMTerm] getName] ni {CLK CLK_N}} {
         lappend foreign "[$inst getName]/[[$iterm getMTerm] getName]"
         continue

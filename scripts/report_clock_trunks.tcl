@@ -126,7 +126,8 @@ proc pin_distance {net x0 y0 x1 y1} {
       }
     }
   }
-  return [um $best]
+  # hypot gives a real number, and dbu_to_microns takes only whole database units
+  return [um [expr {int(round($best))}]]
 }
 
 # Find the trunk nets of every clock
