@@ -47,6 +47,23 @@ foreach blockage [$block getBlockages] {
 }
 puts "detail_route_settings: $removed placement blockages along the SRAM edges removed, [llength [$block getBlockages]] left"
 
+# Join the supply pins of cells kept from repair
+# global_connect skips every cell marked dont-touch (ODB-0383): the address drivers and their predrivers,
+# and the reset delay cells. Their supply pins stayed on no net, and sign-off's grid check found 1,432 such
+# pins on bands_final. Each is released for the call and marked again after it.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "detail_route_settings: supply pins of [llength $kept] dont-touch cells joined"
+
 # Let the antenna repair after detailed routing accept the overflow at SRAM pins
 # Its incremental global routes otherwise stop with GRT-0232 (see antenna_repair.tcl).
 if {[info commands ::grt_repair_antennas] == ""} {
