@@ -273,6 +273,12 @@ if {$routed_nets == 0} {
       incr index
       set x ""
       set y ""
+    } elseif {$token eq "(" && $layer eq ""} {
+      # A connection ( instance pin ) of the net, not a point of its wiring
+      while {$index < $count && [lindex $tokens $index] ne ")"} {
+        incr index
+      }
+      incr index
     } elseif {$token eq "("} {
       set next_x [lindex $tokens $index]
       set next_y [lindex $tokens [expr {$index + 1}]]
