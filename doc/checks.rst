@@ -35,7 +35,13 @@ threads.
      - routed (``5_route.odb`` on)
 
 ``tests/checks/run_checks.sh`` runs every check on a database of the flow and on copies with one fault
-each, and fails unless each check gives the expected result (see `Tests`_).
+each, and fails unless each check gives the expected result (see `Tests`_). It also tests the guard of
+``flow/clock_inverters.tcl``, which fails the tree step if any clock sink sees an odd count of inverters
+after the buffers are swapped for inverter pairs (``tests/checks/check_inverters.tcl``).
+
+``make layout-checks`` runs the four checks and the floorplan check (``scripts/check_floorplan.tcl``,
+described in ``runs/place/compare.rst``) on the final layout of ``bands_final``, the clock tree check
+with the flow's extracted parasitics (``6_final.spef``).
 
 Scan flush
 ----------
@@ -198,10 +204,28 @@ Results
      - FAIL: ``clk_core`` at slow 3.460 to 4.323 ns, skew 0.862 ns, latest ``u_lb1_o.u_ram.u_macro/clk1``;
        at fast 1.377 to 1.779 ns, skew 0.401 ns. ``hclk`` PASS: slow 1.129 to 1.153 ns, fast 0.450 to
        0.462 ns
-   * - none routed yet
+   * - ``bands_final`` ``6_final`` (routed, commit ddb5449)
+     - scan flush
+     - PASS: 16 chains, 4,804 flops, every pattern out after exactly the chain's length (311 cycles on the
+       longest clk_core chain, 140 on hclk's), 153 s
+   * - ``bands_final`` ``6_final``
+     - clock gates
+     - PASS: each engine's gate clocks 99.7% of its registers, test enables on ``test_mode`` (after antenna
+       diodes on the gated clocks were no longer counted as foreign pins)
+   * - ``bands_final`` ``6_final``, flow's ``6_final.spef``
+     - clock tree
+     - FAIL: ``clk_core`` at slow 2.317 to 3.010 ns, skew 0.694 ns (from ``u_out.out_data[15]`` to
+       ``u_fwd.forward.u_cmul_dif.x_im_1[2]``, a register of the forward engine's gated tree); at fast 0.990
+       to 1.251 ns, skew 0.261 ns. ``hclk`` PASS: slow 0.842 to 0.875 ns, fast 0.347 to 0.365 ns
+   * - ``bands_final`` ``6_final``
      - clock trunks
-     - not run on a routed database. On ``4_cts`` it finds 84 trunk nets, each with the ``clock_trunk``
-       rule, and fails as unrouted
+     - FAIL: 81 trunk nets, 2,580 trunk segments on met3 and met4 at 0.60 um in the ``clock_trunk`` rule,
+       747 pin-access segments, 2,627 vias, and 243 exceptions: segments on met1 (75) and met2 (168) of
+       0.12 to 34.5 um (median 4.5 um) that are not within 1 um of a pin of their net
+   * - ``bands_final`` ``6_final``
+     - floorplan (``scripts/check_floorplan.tcl``)
+     - PASS: utilization 43.99%, outline, keep-out (no instance, row, supply shape, or signal wire or via
+       below met4 among 63,974 routed nets), pins, macros, read registers, scan
 
 Tests
 -----
@@ -238,7 +262,12 @@ and message.
        that register
    * - ``trunk_on_met2``
      - one trunk net's wire replaced by a met2 path at default width
-     - not run: no routed database yet
+     - FAIL: exception on met2 at the rerouted net (``bands_final`` ``5_route.odb``); the report also ran
+       on the unchanged copy, where it fails on its own exceptions as above
+   * - ``single_inverter``
+     - one leaf ``clkbuf_16`` of ``clk_core`` swapped alone for a ``clkinv_16`` (``check_inverters.tcl``)
+     - FAIL: 1 sink sees an inverted clock (``u_fwd.u_clock_gate.u_cell/CLK``); on the tree step's database
+       of ``bands_final`` both clocks pass
 
 The structural faults are found before the simulation is built. The ``scan_enable`` case leaves the chain's
 connections intact, so only the simulation finds it. The clock tree cases use ``hclk``, whose tree passes on

@@ -134,3 +134,23 @@ clusters of 30 (up to 21 loads). Three changes followed:
   ``clk1`` pin under its macro had hung on a leaf 1,050 um away, whose registers then saw 206 ps.
 - With both, a scratch run with placement parasitics had 9 clock pins over 150 ps at tt before the
   registers on trunks were moved to leaves, and those moves took the rest to at most 152 ps.
+
+Routed result
+-------------
+
+On the routed layout ``bands_final`` (``runs/route/final.rst``), ``scripts/check_clock_tree.tcl`` with the
+flow's extracted parasitics (``make layout-checks``, commit ddb5449):
+
+===================  ==========  ==========  ==========  ==========
+clock, corner        min (ns)    max (ns)    spread (ns) limits
+===================  ==========  ==========  ==========  ==========
+clk_core, slow       2.317       3.010       0.694       3.5, 0.6
+clk_core, fast       0.990       1.251       0.261
+hclk, slow           0.842       0.875       0.033
+hclk, fast           0.347       0.365       0.018
+===================  ==========  ==========  ==========  ==========
+
+Insertion delay now meets its limit at the slow corner with 0.49 ns to spare; the spread misses by
+0.094 ns. Its latest pins are registers of the forward engine's gated tree, its earliest ``u_out`` output
+registers. Sign-off's own clock checks (clock-pin transition at tt within 150 ps, port registers within
+3% or 500 ps of the mean) pass in both modes at every corner.
