@@ -42,14 +42,18 @@ passed on the design as it stands; the run and commit are named.
      - ``wmask0`` tied high; a chain of ``buf_8`` and two ``clkinv_16`` within about 15 um of each SRAM
        address pin (``flow/address_drivers.tcl``)
      - sign-off ``electrical`` on every macro pin; floorplan report of driver distances
-     - open: at placement (bands, ``runs/place/compare.rst``) all 178 address pins are within the 0.04 ns
-       limit (at most 0.0379 ns at ss, 0.0197 ns at ff, placement parasitics) and every driver is within
-       15.3 um of its pin; the routed check by sign-off ``electrical`` has not run
+     - open: on the routed layout ``bands_final`` (whole sign-off run, commit ddb5449) 177 of 178 address
+       pins meet the 0.04 ns limit at ss_100C_1v60; ``u_lb0_o`` ``addr1[8]`` has 0.060 ns. 45 SRAM ``din0``
+       pins exceed the 0.75 ns data limit (up to 1.20 ns, on nets loaded by antenna diodes) and 16 data
+       outputs exceed their 27.56 fF load limit (``u_rep_e`` ``dout0`` up to 131 fF). All stand in
+       ``signoff/pending``
    * - R8
      - Rows removed inside the keep-out before taps and grid; placement and routing blockages
      - ``scripts/check_floorplan.tcl`` (keep-out: no instance, row or shape below met4)
-     - closed at placement: the check passes on both placed arrangements and fails when a cell is moved into
-       the keep-out (``make flow-check-test``); to be run again on the routed layout for wires below met4
+     - closed: on the routed layout ``bands_final`` (``make layout-checks``, commit ddb5449) the keep-out
+       holds no instance, no row, no supply shape and no signal wire or via below met4 among 63,974 routed
+       nets; the check fails when a cell is moved into the keep-out (``make flow-check-test``). A wire put
+       into the keep-out has not been tried on it
    * - S1
      - A packet is decoded only when complete with the right length; errors drop it and set a status bit
      - bench run ``malformed``
@@ -57,7 +61,10 @@ passed on the design as it stands; the run and commit are named.
    * - S2
      - SRAM views scaled by the standard cells' corner ratio before derates
      - ``scripts/longlife_grade.py`` (``build/grade/grade.txt``), slow-corner SRAM read paths
-     - open: no placed timing yet
+     - open: on the routed layout ``bands_final`` (whole sign-off run, commit ddb5449) setup at
+       ss_100C_1v60 misses on 12 endpoints; the five that its report lists are the table read into
+       ``u_bridge.rdata_hold`` (-0.66 ns at worst, in ``signoff/pending``). The other seven were not read,
+       so the SRAM read paths are not yet shown to meet
    * - S3
      - Cross-domain reset synchronized; access in progress finished, then the bridge cleared synchronously
      - bench runs ``reset_core``, ``reset_ahb``; sign-off ``crossings``
