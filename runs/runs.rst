@@ -162,3 +162,12 @@ global router's; area is the standard-cell area in um2 (macros excluded).
        incremental global route after it stopped with a segmentation fault; its database from before the
        antenna repair (``5_1_grt_before_antennas.odb``) was kept, the repair after the diodes dropped, and
        the antenna repair made a stage of its own (``flow/antenna_repair.tcl``), run on that database
+   * - ``bands_final``: final database and GDS (whole sign-off run)
+     - final, sign-off
+     - -0.660 (sign-off, ss)
+     - -2.62
+     - +0.093 (ff)
+     - 127 (accepted)
+     - 0 router markers, 0 DRC violations, 10 antenna nets
+     - 532,847
+     - ``route/final.rst``, ``signoff.rst``
