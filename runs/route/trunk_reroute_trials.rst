@@ -1,0 +1,100 @@
+Trials: where the clock-trunk exceptions lie, and two trunk reroutes
+====================================================================
+
+Question
+--------
+
+The clock-trunk report of run C (``signoff.rst``, commit 46b4234) lists 645 exceptions: met1 and met2
+segments of trunk nets that are not pin access by the definition of doc/checks.rst (at most 5 um long and
+within 1 um of a pin of the net). The flow routes the trunks again after each ECO round in a session of
+their own (``flow/eco_trunks.tcl``), with every other net already routed. Where do the exceptions lie, and
+does routing the trunks before their neighbours, or with narrower guides at their pins, remove them?
+
+Where the exceptions lie
+------------------------
+
+``scripts/trunk_exception_probe.tcl`` reads the report's exception lines and the database, and gives each
+exception its distance to the nearest pin of its net, its distance to the nearest met4 supply strap, and the
+layers of the net's global-route guides at that place. It fails on a report line it cannot read, a net
+that is not in the database, and a report without exceptions (run once on a one-line report with a net that
+is not in the database: exit 1, ``FAIL net netX of the report is not in the database``). Run on run C's
+``6_final.odb`` and its report::
+
+    PROBE_ODB=.../bands_final/6_final.odb PROBE_REPORT=.../checks/clock_trunks/bands_final_6_final.txt \
+      PROBE_OUT=probe.txt openroad -no_init -threads 1 -exit scripts/trunk_exception_probe.tcl
+    trunk_exception_probe: 645 exceptions, 116 met4 straps, see probe.txt
+
+=====================================  ========  ========
+class                                  met1      met2
+=====================================  ========  ========
+at most 5 um, 1 to 3 um from a pin     277       82
+at most 5 um, over 3 um from a pin     18        121
+over 5 um, within 1 um of a pin        6         70
+over 5 um, 1 to 3 um from a pin        12        11
+over 5 um, over 3 um from a pin        7         41
+inside a guide on its own layer        300       221
+where the net has guides on other      19        96
+layers only (met3, met4)
+outside every guide of the net         1         8
+within 1 um of a met4 supply strap     74        60
+=====================================  ========  ========
+
+Most exceptions are short runs inside the routing cell of a pin (6.9 um square), where the global router gives
+the net guides on li1, met1, met2 and met3: the detailed router drops from the double-width met3 wire to met1
+or met2 a few micrometres before the pin and runs there to it. In the case read in full
+(``clknet_1_1_0_clk_core_regs`` at the input of ``clkbuf_2_3_0_clk_core_regs``, a ``clkinv_16`` at (1,923.6,
+705.9) um), the met3 wire ends at x = 1,918.7 um, 6.0 um short of the pin's met1, and a met1 run from x =
+1,918.4 to 1,924.9 um joins them: the supply via stack of the met4 VSS strap at x = 1,922.7 um has a met3 pad
+at y = 707.03 um, 0.55 um from the trunk wire's edge, within the rule's 0.60 um spacing. The 96 met2 runs
+where the net has only met3 and met4 guides include the long detours: the longest, 96 um, lies in the 97 um
+channel between the southern SRAMs ``u_lb0_e`` and ``u_lb0_o`` that carries the ``clk_core`` root north from
+its port. Of the 147 exceptions over 5 um, 20 lie in that channel and 32, in it or elsewhere, within 12 um of
+an SRAM edge; the rest lie among the rows of cells. Why the router left met4 there was not read net by net.
+Only one exception in five lies within 1 um of a supply strap, so the straps' via stacks are one cause among
+others.
+
+Trial 1: trunks routed before their neighbours
+----------------------------------------------
+
+``scripts/trunk_trial_neighbours.tcl``: the trunk reroute of ``flow/eco_trunks.tcl``, with every signal
+net that has a met1 to met3 shape or a via within 3 um of a trunk pin also taken up and routed again in the
+same detailed route; the router orders nets with a non-default rule first. Run on a copy of run C's
+``build/flow`` (input ``5_route.odb`` after the fifth round), 4 threads::
+
+    eco_trunks_first: 406 trunk nets, 7157 signal nets near their pins
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 8 net violations.
+
+Trial 2: trunk guides narrowed at their pins
+--------------------------------------------
+
+``scripts/trunk_trial_guides.tcl``: the trunk reroute, with each trunk guide below met3 that holds a pin
+of the net narrowed to the pins' box grown by 0.5 um, so that a wire below met3 inside a guide is pin
+access by the report's definition. The detailed router stopped before routing::
+
+    eco_trunks_guides: 406 trunk nets, 3357 guides below met3 narrowed to their pins, 27 without a pin kept
+    [ERROR DRT-0229] genGuides_split split_indices is empty on met1.
+
+The detailed router takes guides only on the global router's grid of routing cells, so a guide cannot be
+narrower than a routing cell (6.9 um), which is the size of the region the exceptions lie in.
+
+Results
+-------
+
+=============================  ==================  ==================  ==================
+figure                         run C               trial 1             trial 2
+=============================  ==================  ==================  ==================
+exceptions (met1 / met2)       645 (320 / 325)     659 (327 / 332)     not routed
+nets with exceptions           237                 236                 -
+trunk segments met3 / met4     1,909 / 441         1,967 / 493         -
+detailed-route markers         0                   0                   -
+antenna nets after the route   0                   8                   -
+=============================  ==================  ==================  ==================
+
+Neither trial is taken into the flow. Trial 1 shows that the order in which the router takes the nets is
+not the cause: with their neighbours taken up, the trunks leave the met3 wire at the same places. Trial 2
+shows that the guides cannot hold the router to the pins at the grid the global router uses. What is left
+for a next attempt: supply via stacks kept clear of the rows where trunk buffers sit (or trunk buffers kept
+clear of the straps), room for a double-width met4 wire in the channel of the ``clk_core`` root, and a
+global-route grid fine enough that a pin's routing cell is within the report's 1 um.
+
