@@ -263,6 +263,10 @@ Results
      - PASS: utilization 43.99%, outline, keep-out (no instance, row, supply shape, or signal wire or via
        below met4 among 63,760 routed nets), 213 signal pins, 10 macros, read registers (farthest 33.9 um),
        4,839 scan flops in 16 chains
+   * - ``bands_final`` ``6_final`` of run D (Release 1.3, one ``make signoff`` at b2052e1)
+     - scan flush, clock gates, clock tree, clock trunks, floorplan
+     - as for run C below, with the same figures (the scan flush took 75 s); clock trunks FAIL with the same 645
+       exceptions, line for line
    * - ``bands_final`` ``6_final`` of run C (run A of Release 1.2 with a fifth ECO round at 46b4234)
      - scan flush, clock gates, floorplan
      - PASS, as for run A below (floorplan: 62,960 routed nets, none in the keep-out below met4)

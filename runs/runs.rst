@@ -441,3 +441,14 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - -
      - ``route/trunk_reroute_trials.rst``: trunk report 659 exceptions against run C's 645; neither taken
        into the flow; the exceptions' places from ``scripts/trunk_exception_probe.tcl``
+   * - ``bands_final`` (b2052e1), run D: one ``make signoff`` from an empty ``build/`` of a fresh clone;
+       release run of Release 1.3
+     - final, sign-off
+     - +0.047 (sign-off, ss)
+     - 0.000
+     - +0.091 (sign-off, ff)
+     - 0 (global route)
+     - 0 router markers, 0 DRC violations, 0 antenna nets
+     - 515,044
+     - ``signoff.rst``: SIGNOFF PASS (29 checks) in one command, 2 h 27 min; every stage and 88 of 89 sign-off
+       figures equal to runs B and C (the other a run time); trunk report 645 exceptions

@@ -1,10 +1,10 @@
-Sign-off of Release 1.2 and of its fifth ECO round
-==================================================
+Sign-off of Release 1.3, and of Release 1.2 and its fifth ECO round
+====================================================================
 
 Runs
 ----
 
-Three runs of the same flow, each in a fresh clone with an empty ``build/`` (a link to a new folder):
+Four runs of the same flow, each in a fresh clone with an empty ``build/`` (a link to a new folder):
 
 - **A**, ``make signoff`` at commit 9924d2a, started 23:23 UTC. Its fourth ECO round stopped at 01:00 with
   ``RSZ-0074`` inside ``repair_timing`` (``route/final.rst``). Commit e364942 makes the ECO stage repair
@@ -19,8 +19,33 @@ Three runs of the same flow, each in a fresh clone with an empty ``build/`` (a l
   ``make flow-finish flow-route-image`` and ``make signoff-layout``, 02:50 to 03:39, at the flow's thread
   counts.
 
-``runs/signoff.csv`` holds run C's recorded figures. The reports themselves are in ``build/signoff/baq_rc``
+- **D**, ``make signoff`` at commit b2052e1 (five ECO rounds) in one command, started 04:25 UTC: the release
+  run of Release 1.3 (`Run D: one command at b2052e1`_ below).
+
+``runs/signoff.csv`` holds the recorded figures of runs C and D, which are the same. The reports themselves are in ``build/signoff/baq_rc``
 and are not committed; what follows is copied from their summaries.
+
+Run D: one command at b2052e1
+-----------------------------
+
+``make signoff`` at commit b2052e1, in one command on a fresh clone (``/var/cache/rel_s8/baq_rc``) with an
+empty ``build/``, from 04:25:33 to 06:52:12 UTC (2 h 27 min), at the flow's thread counts. Commits 46b4234
+to b2052e1 change only run records and documents, so the flow is that of run C. Its sign-off verdict::
+
+    SIGNOFF PASS baq_rc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every stage matched runs B and C figure for figure: the metrics of floorplan, placement, tree, global route,
+detailed route and fill (the flow's ``.json`` files) equal run B's, the lines of the first four ECO rounds
+and of their trunk reroutes equal run B's but for a new line that names the round's kind, the lines of the
+fifth round and its trunk reroute and the final report's metrics equal run C's, and 88 of the 89 figures of sign-off's report equal run C's; the other is the
+RTL simulation's run time (23.9 s against 22.8 s). The recorded ``runs/signoff.csv`` and the routed picture
+came out byte for byte as committed from run C. The synthesized netlist differs from run C's only in the
+clone's path in its source attributes, and the views have the sizes of run C's.
+
+Own checks: scan flush (16 chains, 4,839 flops), clock gates, clock tree (the figures of run C below),
+floorplan and keep-out, the four-state simulation, the hand-off checks and the keep-out wiring test passed;
+the trunk report failed with 645 exceptions, line for line the report of run C. ``make signoff`` ended with
+exit status 2 from the trunk report alone.
 
 Run C: the layout of commit 46b4234
 -----------------------------------

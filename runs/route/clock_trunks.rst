@@ -4,7 +4,8 @@ Clock-trunk report of the layout of commit 46b4234
 Run: ``scripts/report_clock_trunks.tcl`` in ``make own-checks`` of run C (``signoff.rst``), on
 ``bands_final/6_final.odb`` after the fifth ECO round. The whole report (every segment and via of the 406
 trunk nets, one line each) is ``build/checks/clock_trunks/bands_final_6_final.txt`` and is not committed.
-Its summary::
+Run D (Release 1.3, one ``make signoff`` at commit b2052e1) wrote the same report line for line. Its
+summary::
 
     report_clock_trunks: 406 trunk nets, 2350 trunk segments, 1667 pin access segments and 3908 vias
     (not counted as trunk segments), 645 exceptions, 0 unrouted nets

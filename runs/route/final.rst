@@ -9,7 +9,8 @@ same ``build/`` with ``make flow-eco ECO_ROUNDS=4``, then ``make flow-finish flo
 46b4234 and a fifth round run in the same ``build/`` (``make flow-eco ECO_ROUNDS=5``, ``make flow-finish
 flow-route-image``, ``make signoff-layout``, 02:50 to 03:39: run C), which gave SIGNOFF PASS. Variant ``bands_final``; placement at 8 threads, the tree and global
 route at 8, detailed route and the ECO stage at 12. Database ``build/flow/results/sky130hd/baq_rc/
-bands_final/6_final.odb``, GDS ``6_final.gds`` beside it.
+bands_final/6_final.odb``, GDS ``6_final.gds`` beside it. Run D (Release 1.3: one ``make signoff`` at
+commit b2052e1 from an empty ``build/``) rebuilt this block figure for figure (``runs/signoff.rst``).
 
 .. image:: baq_rc_routed.png
    :width: 70%
