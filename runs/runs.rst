@@ -430,17 +430,19 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - ``signoff.rst``: SIGNOFF FAIL on electrical, every stage and all 89 sign-off figures equal to run A's;
        2 h 32 min; trunk report 673 exceptions
    * - trunk reroute trials on a copy of run C's layout: trunks routed again with the 7,157 signal nets near
-       their pins (``scripts/trunk_trial_neighbours.tcl``), and with guides narrowed at their pins
-       (``scripts/trunk_trial_guides.tcl``), 4 threads
+       their pins (``scripts/trunk_trial_neighbours.tcl``), with guides narrowed at their pins
+       (``scripts/trunk_trial_guides.tcl``), and with the trunk rule on met1 and met2 too
+       (``scripts/trunk_trial_lower_rule.tcl``), 4 threads
      - detailed route of the trunk reroute
      - -
      - -
      - -
      - -
-     - first: 0 router markers, 8 antenna nets; second: stopped with DRT-0229 before routing
+     - first: 0 router markers, 8 antenna nets; second: stopped with DRT-0229 before routing; third: 0
+       router markers, 2 antenna nets
      - -
-     - ``route/trunk_reroute_trials.rst``: trunk report 659 exceptions against run C's 645; neither taken
-       into the flow; the exceptions' places from ``scripts/trunk_exception_probe.tcl``
+     - ``route/trunk_reroute_trials.rst``: trunk report 659 and 1,093 exceptions against run C's 645; none
+       taken into the flow; the exceptions' places from ``scripts/trunk_exception_probe.tcl``
    * - ``bands_final`` (b2052e1), run D: one ``make signoff`` from an empty ``build/`` of a fresh clone;
        release run of Release 1.3
      - final, sign-off

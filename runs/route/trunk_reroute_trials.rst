@@ -1,5 +1,5 @@
-Trials: where the clock-trunk exceptions lie, and two trunk reroutes
-====================================================================
+Trials: where the clock-trunk exceptions lie, and three trunk reroutes
+======================================================================
 
 Question
 --------
@@ -8,7 +8,8 @@ The clock-trunk report of run C (``signoff.rst``, commit 46b4234) lists 645 exce
 segments of trunk nets that are not pin access by the definition of doc/checks.rst (at most 5 um long and
 within 1 um of a pin of the net). The flow routes the trunks again after each ECO round in a session of
 their own (``flow/eco_trunks.tcl``), with every other net already routed. Where do the exceptions lie, and
-does routing the trunks before their neighbours, or with narrower guides at their pins, remove them?
+does routing the trunks before their neighbours, with narrower guides at their pins, or with their rule
+extended to met1 and met2, remove them?
 
 Where the exceptions lie
 ------------------------
@@ -78,22 +79,38 @@ access by the report's definition. The detailed router stopped before routing::
 The detailed router takes guides only on the global router's grid of routing cells, so a guide cannot be
 narrower than a routing cell (6.9 um), which is the size of the region the exceptions lie in.
 
+Trial 3: the trunk rule on met1 and met2 too
+--------------------------------------------
+
+``scripts/trunk_trial_lower_rule.tcl``: the trunk reroute, with the ``clock_trunk`` rule given double width
+(0.28 um) and double spacing (0.28 um) on met1 and met2 as well, so that a trunk wire below met3 costs the
+router room as it does on met3 and met4. Same copy and threads::
+
+    trunk_trial_lower_rule: met1 width 280 spacing 280
+    trunk_trial_lower_rule: met2 width 280 spacing 280
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 2 net violations.
+
+The router made more short pieces below met3, not fewer: 516 of the exceptions are at most 1 um long
+(249 in run C), and 482 met2 exceptions of at most 5 um (203 in run C).
+
 Results
 -------
 
-=============================  ==================  ==================  ==================
-figure                         run C               trial 1             trial 2
-=============================  ==================  ==================  ==================
-exceptions (met1 / met2)       645 (320 / 325)     659 (327 / 332)     not routed
-nets with exceptions           237                 236                 -
-trunk segments met3 / met4     1,909 / 441         1,967 / 493         -
-detailed-route markers         0                   0                   -
-antenna nets after the route   0                   8                   -
-=============================  ==================  ==================  ==================
+=============================  ================  ================  ============  ================
+figure                         run C             trial 1           trial 2       trial 3
+=============================  ================  ================  ============  ================
+exceptions (met1 / met2)       645 (320 / 325)   659 (327 / 332)   not routed    1,093 (476 / 617)
+nets with exceptions           237               236               -             243
+trunk segments met3 / met4     1,909 / 441       1,967 / 493       -             2,136 / 498
+detailed-route markers         0                 0                 -             0
+antenna nets after the route   0                 8                 -             2
+=============================  ================  ================  ============  ================
 
-Neither trial is taken into the flow. Trial 1 shows that the order in which the router takes the nets is
+No trial is taken into the flow. Trial 1 shows that the order in which the router takes the nets is
 not the cause: with their neighbours taken up, the trunks leave the met3 wire at the same places. Trial 2
-shows that the guides cannot hold the router to the pins at the grid the global router uses. What is left
+shows that the guides cannot hold the router to the pins at the grid the global router uses. Trial 3
+shows that a wider rule below met3 makes the router break the access into more pieces. What is left
 for a next attempt: supply via stacks kept clear of the rows where trunk buffers sit (or trunk buffers kept
 clear of the straps), room for a double-width met4 wire in the channel of the ``clk_core`` root, and a
 global-route grid fine enough that a pin's routing cell is within the report's 1 um.
