@@ -454,3 +454,27 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - 515,044
      - ``signoff.rst``: SIGNOFF PASS (29 checks) in one command, 2 h 27 min; every stage and 88 of 89 sign-off
        figures equal to runs B and C (the other a run time); trunk report 645 exceptions
+   * - trunk trials on a copy of run E's layout: trunks routed alone with every other signal net removed
+       (``scripts/trunk_trial_alone.tcl``), 8 threads; trunks routed first and held while the other nets are
+       routed (``scripts/trunk_trial_held.tcl``), 12 threads
+     - detailed route of the trunks
+     - -
+     - -
+     - -
+     - -
+     - alone: 0 router markers; held: 0 router markers on the trunks, then a crash (signal 11) while the
+       router wrote pin access points, before the other nets were routed
+     - -
+     - ``route/trunk_reroute_trials.rst``: alone, 115 exceptions on the 59 trunk nets the report reaches
+       there, against 293 on the same nets in run E; held, no figure; neither taken into the flow
+   * - ``bands_final`` (53cdfd2), run E: one ``make signoff`` from an empty ``build/`` of a fresh clone on a
+       replaced machine
+     - final, sign-off
+     - +0.047 (sign-off, ss)
+     - 0.000
+     - +0.091 (sign-off, ff)
+     - 0 (global route)
+     - 0 router markers, 0 DRC violations, 0 antenna nets
+     - 515,044
+     - ``signoff.rst``: SIGNOFF PASS (29 checks) in one command, 2 h 32 min; ``signoff.csv`` and the routed
+       picture byte for byte as in runs C and D; trunk report 645 exceptions

@@ -4,7 +4,7 @@ Sign-off of Release 1.3, and of Release 1.2 and its fifth ECO round
 Runs
 ----
 
-Four runs of the same flow, each in a fresh clone with an empty ``build/`` (a link to a new folder):
+Five runs of the same flow, each in a fresh clone with an empty ``build/`` (a link to a new folder):
 
 - **A**, ``make signoff`` at commit 9924d2a, started 23:23 UTC. Its fourth ECO round stopped at 01:00 with
   ``RSZ-0074`` inside ``repair_timing`` (``route/final.rst``). Commit e364942 makes the ECO stage repair
@@ -21,9 +21,28 @@ Four runs of the same flow, each in a fresh clone with an empty ``build/`` (a li
 
 - **D**, ``make signoff`` at commit b2052e1 (five ECO rounds) in one command, started 04:25 UTC: the release
   run of Release 1.3 (`Run D: one command at b2052e1`_ below).
+- **E**, ``make signoff`` at commit 53cdfd2 in one command on a replaced machine, started 08:36 UTC
+  (`Run E: the same layout rebuilt on a replaced machine`_ below).
 
-``runs/signoff.csv`` holds the recorded figures of runs C and D, which are the same. The reports themselves are in ``build/signoff/baq_rc``
+``runs/signoff.csv`` holds the recorded figures of runs C, D and E, which are the same. The reports themselves are in ``build/signoff/baq_rc``
 and are not committed; what follows is copied from their summaries.
+
+Run E: the same layout rebuilt on a replaced machine
+----------------------------------------------------
+
+The machine that ran run D was replaced, with its ``/var/cache`` emptied. ``make signoff`` at commit 53cdfd2
+(commits after b2052e1 add run records, documents and trial scripts outside the flow), in one command on a
+fresh clone (``/var/cache/rel_s9/baq_rc``) with an empty ``build/``, from 08:36:45 to 11:08:55 UTC (2 h 32
+min), at the flow's thread counts. Its sign-off verdict::
+
+    SIGNOFF PASS baq_rc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` and the routed picture came out byte for byte as committed from runs C and D. The slack
+of each mode and corner, the IR drop (0.749 mV), the clock skew and port skew figures of sign-off's report
+equal run D's; the clock tree check gave the figures of run C below (``clk_core`` at ss 2.497 to 3.087 ns,
+skew 0.591 ns); the views have the sizes of run D's. Own checks as in run D: all pass but the trunk report,
+645 exceptions with the same totals (406 trunk nets, 2,350 trunk segments, 1,667 pin access segments, 3,908
+vias). ``make signoff`` ended with exit status 2 from the trunk report alone.
 
 Run D: one command at b2052e1
 -----------------------------

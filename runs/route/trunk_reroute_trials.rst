@@ -1,5 +1,5 @@
-Trials: where the clock-trunk exceptions lie, and three trunk reroutes
-======================================================================
+Trials: where the clock-trunk exceptions lie, and five trunk reroutes
+=====================================================================
 
 Question
 --------
@@ -8,8 +8,8 @@ The clock-trunk report of run C (``signoff.rst``, commit 46b4234) lists 645 exce
 segments of trunk nets that are not pin access by the definition of doc/checks.rst (at most 5 um long and
 within 1 um of a pin of the net). The flow routes the trunks again after each ECO round in a session of
 their own (``flow/eco_trunks.tcl``), with every other net already routed. Where do the exceptions lie, and
-does routing the trunks before their neighbours, with narrower guides at their pins, or with their rule
-extended to met1 and met2, remove them?
+does routing the trunks before their neighbours, with narrower guides at their pins, with their rule
+extended to met1 and met2, alone, or first and then held while the other nets are routed, remove them?
 
 Where the exceptions lie
 ------------------------
@@ -94,6 +94,64 @@ router room as it does on met3 and met4. Same copy and threads::
 The router made more short pieces below met3, not fewer: 516 of the exceptions are at most 1 um long
 (249 in run C), and 482 met2 exceptions of at most 5 um (203 in run C).
 
+Trial 4: trunks routed alone
+----------------------------
+
+``scripts/trunk_trial_alone.tcl``: on a copy of the database, every signal net other than the 406 trunk
+nets is removed (the database alone, without the timer, which does not follow removed nets: ORD-2008), and
+the trunks are routed again globally and in detail, so that only the cells, the SRAMs and the supply grid
+stand in their way. The result is not a layout of the block; it shows how many exceptions the cells and the
+grid cause by themselves. Run on a copy of run E's ``build/flow`` (input ``5_route.odb`` after the fifth
+round, the same database as run C's), 8 threads, 38 s of detailed routing::
+
+    trunk_trial_alone: 406 trunk nets kept, 62779 other signal nets removed
+    [INFO DRT-0199]   Number of violations = 236.
+    [INFO DRT-0199]   Number of violations = 0.
+    report_clock_trunks: 59 trunk nets, 1696 trunk segments, 665 pin access segments and 1948 vias (not
+      counted as trunk segments), 115 exceptions, 0 unrouted nets
+
+The trunk report follows each clock from its port through buffers and clock gates. With the other nets
+removed, its trace stops at the first removed net on the way (a net without the trunk rule ahead of a clock
+gate or between two buffers of the tree), so it lists 59 of the 406 trunk nets: the ``clk_core`` root, the
+register tree of ``clk_core`` (``clk_core_regs`` and its levels 0 to 5) and the ``hclk`` port net. The 347
+it misses are the subtrees of ``hclk`` and of the two engine clock gates, and 322 nets that the resizer
+named (``netN``) inside the trees. On those 59 nets the report of run E has 293 exceptions (77 met1, 216 met2) on 48 nets; trial 4
+has 115 (28 met1, 87 met2) on 39 nets. The other 347 trunk nets of trial 4 were not reported, so the
+figure is a comparison on the 59 nets only. Of the 115 (``scripts/trunk_exception_probe.tcl`` on the
+trial's database): 17 of the 28 met1 exceptions lie within 1 um of a met4 supply strap, and 37 of the met2
+exceptions are over 5 um long with one end on a pin of the net. The case read in full in run C
+(``clknet_1_1_0_clk_core_regs`` at (1,923.6, 705.9) um, next to the VSS strap's via stack) is an
+exception in trial 4 too, with a met1 run from x = 1,918.4 to 1,922.4 um.
+
+About three in five of the exceptions on these nets come from the other signal nets around the trunk pins;
+the rest (115) the router makes with no other signal net present, from the pins' places among the supply
+via stacks and the cells.
+
+Trial 5: trunks routed first, then held while the other nets are routed
+-----------------------------------------------------------------------
+
+``scripts/trunk_trial_held.tcl``, in three steps on one database: A, every other signal net loses its wire
+and guides and is made special, and the trunks are routed; B, the trunks' wires are copied into special
+wires and the trunks made special, the other nets are made regular again with their saved guides and
+routed in detail around the held trunks; C, the trunks are made regular again. A first attempt stopped in
+step A with DRT-0218 (the detailed router reads a special net's guides), so step A removes the other nets'
+guides as well. Run on a copy of run E's ``build/flow``, 12 threads. Step A routed the trunks to no
+violation and then crashed while writing the result back to the database::
+
+    trunk_trial_held: 406 trunks, 62779 other signal nets, 443981 guides kept
+    [INFO DRT-0199]   Number of violations = 406.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Signal 11 received
+     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+The router writes pin access points for every instance pin, and those of the 62,779 special nets have
+none. Step B was not reached, so trial 5 gives no figure. Holding wires is done from the DEF instead: in a
+separate session read from the DEF, the held nets are made special with their shapes as special wires, the
+other nets are routed, and their wiring is put back into the database. That was not tried.
+
 Results
 -------
 
@@ -107,11 +165,23 @@ detailed-route markers         0                 0                 -            
 antenna nets after the route   0                 8                 -             2
 =============================  ================  ================  ============  ================
 
+Trials 4 and 5, on the 59 trunk nets that the report reaches in trial 4 (run E is run C's layout rebuilt):
+
+=============================  ================  ================  ======================
+figure                         run E             trial 4 (alone)   trial 5 (held)
+=============================  ================  ================  ======================
+exceptions (met1 / met2)       293 (77 / 216)    115 (28 / 87)     crashed in step A
+nets with exceptions           48                39                -
+detailed-route markers         0                 0                 0 (trunks, step A)
+=============================  ================  ================  ======================
+
 No trial is taken into the flow. Trial 1 shows that the order in which the router takes the nets is
 not the cause: with their neighbours taken up, the trunks leave the met3 wire at the same places. Trial 2
 shows that the guides cannot hold the router to the pins at the grid the global router uses. Trial 3
-shows that a wider rule below met3 makes the router break the access into more pieces. What is left
-for a next attempt: supply via stacks kept clear of the rows where trunk buffers sit (or trunk buffers kept
-clear of the straps), room for a double-width met4 wire in the channel of the ``clk_core`` root, and a
-global-route grid fine enough that a pin's routing cell is within the report's 1 um.
-
+shows that a wider rule below met3 makes the router break the access into more pieces. Trial 4 shows that
+even with no other signal net the router leaves met3 short of the pins: 115 exceptions on 59 nets, against
+293 with the other nets. Holding trunks routed alone (trial 5) would therefore remove at most about three
+in five of the exceptions, not all of them, and the database route to it crashes. What is left for a next
+attempt: supply via stacks kept clear of the rows where trunk buffers sit (or trunk buffers kept clear of
+the straps), room for a double-width met4 wire in the channel of the ``clk_core`` root, a global-route grid
+fine enough that a pin's routing cell is within the report's 1 um, and the held-wire route from the DEF.
