@@ -7,7 +7,7 @@ CONFIG = signoff/baq_rc.toml
 
 .PHONY: ci model-test cases-check grade bench unit synth signoff-function signoff-early
 
-ci: model-test cases-check grade unit bench xprop xprop-selftest signoff-function synth signoff-early flow-floorplan-check
+ci: model-test cases-check grade derate-selftest unit bench xprop xprop-selftest signoff-function synth signoff-early flow-floorplan-check
 
 # Model tests
 model-test:
@@ -24,6 +24,14 @@ cases-check:
 grade: build/grade/grade.txt
 build/grade/grade.txt: scripts/longlife_grade.py
 	$(PYTHON) scripts/longlife_grade.py --out build/grade --selftest
+
+# The Liberty copies that carry the long-life cell derates into the timing views: every cell_rise and
+# cell_fall table scaled and nothing else changed, and the comparison rejects the underated source
+.PHONY: derate-selftest
+derate-selftest: grade
+	$(PYTHON) scripts/derate_liberty.py build/grade/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		build/derate_selftest/sky130_fd_sc_hd__ss_100C_1v60__late.lib --factor 1.13 --library derate_selftest \
+		--selftest
 
 # Unit benches: the transform engine against the model, the fill path, the AHB side and bridge, the line path
 unit:

@@ -13,6 +13,10 @@ proc env_set {name} {
   return [expr {[info exists ::env($name)] && $::env($name) != "" && $::env($name) != "0"}]
 }
 
+# Reports go beside the views unless a folder is named
+set report_dir [expr {[env_set VIEW_REPORT_DIR] ? $::env(VIEW_REPORT_DIR) : $out}]
+file mkdir $report_dir
+
 # Time the functional mode unless another is named
 set mode [expr {[env_set VIEW_MODE] ? $::env(VIEW_MODE) : "func"}]
 if {$mode eq "func"} {
@@ -21,11 +25,78 @@ if {$mode eq "func"} {
   set sdc_file $::env(CONSTRAINTS_DIR)/baq_rc_$mode.sdc
 }
 
+# Return the long-life derates that constraints/longlife.tcl sets at a corner, as a dictionary of cell, sram
+# and net, each with its early and late factor. The script runs in an interpreter of its own, where
+# set_timing_derate records its arguments; a derate of any other form stops the view.
+proc longlife_factors {corner script} {
+  set child [interp create]
+  $child eval {
+    set ::derates {}
+    proc get_lib_cells {pattern} {
+      if {$pattern eq "*/sky130_sram_*"} {
+        return srams
+      }
+      error "longlife.tcl asks for library cells $pattern"
+    }
+    proc set_timing_derate {args} {
+      lappend ::derates $args
+    }
+  }
+  $child eval [list set ::env(SIGNOFF_CORNER) $corner]
+  $child eval [list source $script]
+  set derates [$child eval {set ::derates}]
+  interp delete $child
+  set factors [dict create]
+  foreach derate $derates {
+    lassign $derate side kind factor objects
+    set known [expr {[llength $derate] <= 4 && $side in {-early -late} && $kind in {-cell_delay -net_delay}
+                     && [string is double -strict $factor] && $objects in {"" srams}
+                     && !($kind eq "-net_delay" && $objects ne "")}]
+    if {!$known} {
+      utl::error FLW 863 "corner_views: longlife.tcl sets a derate that a view cannot carry: $derate"
+    }
+    set target [expr {$kind eq "-net_delay" ? "net" : ($objects eq "srams" ? "sram" : "cell")}]
+    dict set factors $target [string range $side 1 end] [format %.6g $factor]
+  }
+  foreach target {cell sram net} {
+    foreach side {early late} {
+      if {![dict exists $factors $target $side]} {
+        utl::error FLW 864 "corner_views: longlife.tcl sets no $side derate of $target delays at $corner"
+      }
+    }
+  }
+  return $factors
+}
+
 # Load only this corner's long-life views, as sign-off does
 # With several corners in one session, a view written for the fast corner gets the slow clock-to-output.
-read_liberty $::env(GRADE_DIR)/sky130_fd_sc_hd__$corner.lib
+# The timing view session reads copies with the long-life cell derates built into their delay tables:
+# the late copies for max analysis, the early ones for min analysis.
+set libraries [list sky130_fd_sc_hd__$corner]
 foreach sram $srams {
-  read_liberty $::env(GRADE_DIR)/${sram}__$corner.lib
+  lappend libraries ${sram}__$corner
+}
+if {[env_set VIEW_LIBERTY]} {
+  set factors [longlife_factors $corner $::env(CONSTRAINTS_DIR)/longlife.tcl]
+  set derated_dir $::env(VIEW_WORK)/derated_$corner
+  file mkdir $derated_dir
+  set project_dir [file dirname $::env(FLOW_DIR)]
+  foreach side {late early} {
+    foreach library $libraries {
+      set target [expr {[string match sky130_sram_* $library] ? "sram" : "cell"}]
+      set factor [dict get $factors $target $side]
+      set copy $derated_dir/${library}__$side.lib
+      exec python3 $project_dir/scripts/derate_liberty.py $::env(GRADE_DIR)/$library.lib $copy --factor $factor \
+        --library ${library}__$side --selftest \
+        --note "$library.lib with the long-life $side derate of $target delays, $factor, built in" \
+        >@ stdout 2>@ stderr
+      read_liberty [expr {$side eq "late" ? "-max" : "-min"}] $copy
+    }
+  }
+} else {
+  foreach library $libraries {
+    read_liberty $::env(GRADE_DIR)/$library.lib
+  }
 }
 read_db $::env(VIEW_ODB)
 
@@ -45,20 +116,156 @@ if {[env_set VIEW_ESTIMATE]} {
 }
 
 # Read the mode's constraints with the built tree, the derates of this corner and the test controls held
-# The views are written without the SDC's driving cells: write_timing_model would add the clock port's
-# driver into every arc.
+# The views and the boundary reference are written without the SDC's driving cells: write_timing_model
+# would add the clock port's driver into every arc.
 set ::env(SIGNOFF_CORNER) $corner
 unset -nocomplain ::env(TEST_CONTROLS)
 set ::clock_tree_built 1
-if {[env_set VIEW_LIBERTY]} {
+if {[env_set VIEW_LIBERTY] || [env_set VIEW_BOUNDARY]} {
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
 }
 source $sdc_file
 
+# Return the worst slack of the paths that a find_timing_paths query gives, or - when there is none
+proc worst_slack_of {args} {
+  set worst -
+  foreach path_end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "-" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Return the worst setup and hold slack from each data input port and to each output port, one line each:
+# port, setup slack, hold slack (ns)
+proc boundary_slacks {} {
+  set lines {}
+  foreach {side ports option} [list in [all_inputs -no_clocks] -from out [all_outputs] -to] {
+    set by_name [dict create]
+    foreach port $ports {
+      dict set by_name [get_full_name $port] $port
+    }
+    foreach name [lsort [dict keys $by_name]] {
+      set port [dict get $by_name $name]
+      lappend lines [list $side:$name [worst_slack_of $option $port -path_delay max] \
+        [worst_slack_of $option $port -path_delay min]]
+    }
+  }
+  return $lines
+}
+
+# Compare the boundary slacks with the derated copies against the reference with set_timing_derate.
+# Return the largest difference (ns) and the faults: a port missing on one side, a path that exists on one
+# side only, or a difference over the tolerance.
+proc compare_boundary {reference measured tolerance} {
+  set faults {}
+  set largest 0.0
+  set expected [dict create]
+  foreach line $reference {
+    dict set expected [lindex $line 0] [lrange $line 1 2]
+  }
+  if {![dict size $expected] || [llength $measured] != [dict size $expected]} {
+    lappend faults "[llength $measured] ports measured, [dict size $expected] in the reference"
+  }
+  foreach line $measured {
+    set port [lindex $line 0]
+    if {![dict exists $expected $port]} {
+      lappend faults "$port is not in the reference"
+      continue
+    }
+    foreach value [lrange $line 1 2] want [dict get $expected $port] check {setup hold} {
+      if {($value eq "-") != ($want eq "-")} {
+        lappend faults "$port $check: $value here, $want in the reference"
+      } elseif {$value ne "-"} {
+        set difference [expr {abs($value - $want)}]
+        set largest [expr {max($largest, $difference)}]
+        if {$difference > $tolerance} {
+          lappend faults [format "%s %s: %.4f here, %.4f in the reference" $port $check $value $want]
+        }
+      }
+    }
+  }
+  return [list $largest $faults]
+}
+
+# Write the reference for the timing view: each port's boundary slack under set_timing_derate, with the
+# kit-derived long-life views, as sign-off times the block
+set boundary_file $::env(VIEW_WORK)/boundary_$corner.txt
+if {[env_set VIEW_BOUNDARY]} {
+  file mkdir $::env(VIEW_WORK)
+  set target [open $boundary_file w]
+  puts $target [join [boundary_slacks] "\n"]
+  close $target
+  puts "corner_views: boundary slacks under the long-life derates written to $boundary_file"
+  exit 0
+}
+
 # Write the timing view, in a session without driving cells, and mark it as an estimate
-# write_timing_model leaves the derates out: a view written with them unset was the same, arc for arc.
+# write_timing_model sets every derate aside, so the cell derates are built into the libraries read above.
+# Before writing, the boundary slacks with those libraries and the net derates alone must match the
+# reference to within 2 ps; the slacks without the net derates, as the view holds them, are reported too.
 if {[env_set VIEW_LIBERTY]} {
+  set tolerance 0.002
+  if {![file isfile $boundary_file]} {
+    utl::error FLW 865 "corner_views: no boundary reference $boundary_file; run the VIEW_BOUNDARY session first"
+  }
+  set source [open $boundary_file]
+  set reference [split [string trim [read $source]] "\n"]
+  close $source
+  unset_timing_derate
+  set_timing_derate -early -net_delay [dict get $factors net early]
+  set_timing_derate -late -net_delay [dict get $factors net late]
+  set with_nets [boundary_slacks]
+  lassign [compare_boundary $reference $with_nets $tolerance] largest faults
+  unset_timing_derate
+  set without_nets [boundary_slacks]
+  lassign [compare_boundary $with_nets $without_nets 1e9] net_share net_faults
+  set optimism 0.0
+  foreach a $with_nets b $without_nets {
+    foreach x [lrange $a 1 2] y [lrange $b 1 2] {
+      if {$x ne "-" && $y ne "-"} {
+        set optimism [expr {max($optimism, $y - $x)}]
+      }
+    }
+  }
+
+  # The comparison must reject a reference with one slack moved by 10 ps
+  set moved [lreplace $reference 0 0 [lreplace [lindex $reference 0] 1 1 \
+    [expr {[lindex $reference 0 1] eq "-" ? 0.0 : [lindex $reference 0 1] + 0.010}]]]
+  lassign [compare_boundary $moved $with_nets $tolerance] - rejected
+  if {![llength $rejected]} {
+    lappend faults "the comparison accepted a reference with [lindex $reference 0 0] moved by 10 ps"
+  }
+  set report [open $report_dir/view_derate_$corner.txt w]
+  puts $report "Timing view of baq_rc at $corner: long-life derates"
+  puts $report [format "cell delays: early %s, late %s; SRAM delays: early %s, late %s (built into the libraries)" \
+    [dict get $factors cell early] [dict get $factors cell late] [dict get $factors sram early] \
+    [dict get $factors sram late]]
+  puts $report [format "net delays: early %s, late %s (not held by the view)" [dict get $factors net early] \
+    [dict get $factors net late]]
+  puts $report [format "ports compared: %d; largest difference from set_timing_derate: %.4f ns (tolerance %.3f)" \
+    [llength $with_nets] $largest $tolerance]
+  puts $report [format "largest slack gain without the net derates, as the view holds them: %.4f ns" $optimism]
+  puts $report "selftest: a reference with one slack moved by 10 ps gave [llength $rejected] fault(s)"
+  puts $report [format "%-40s %10s %10s %10s %10s %10s %10s" port ref_setup ref_hold setup hold view_setup view_hold]
+  foreach a $reference b $with_nets c $without_nets {
+    puts $report [format "%-40s %10s %10s %10s %10s %10s %10s" [lindex $b 0] {*}[lrange $a 1 2] {*}[lrange $b 1 2] \
+      {*}[lrange $c 1 2]]
+  }
+  foreach fault $faults {
+    puts $report "FAIL $fault"
+  }
+  close $report
+  if {[llength $faults]} {
+    utl::error FLW 866 "corner_views: [llength $faults] boundary slacks with the derated libraries differ from\
+      set_timing_derate, first: [lindex $faults 0]; see $report_dir/view_derate_$corner.txt"
+  }
+  puts [format "corner_views: derated libraries match set_timing_derate at %d ports within %.4f ns; without the\
+    net derates the view gains at most %.4f ns" [llength $with_nets] $largest $optimism]
+
   set lib_file $out/baq_rc_$corner.lib
   write_timing_model -library_name baq_rc_$corner -cell_name baq_rc $lib_file
   set source [open $lib_file]
@@ -68,19 +275,22 @@ if {[env_set VIEW_LIBERTY]} {
   set text [regsub {comment\s*:\s*"";} $text "comment : \"$note\";"]
   set target [open $lib_file w]
   puts $target "/* Timing model of baq_rc at $corner, mode $mode, from the routed layout $variant with extracted"
-  puts $target "   parasitics and the long-life cell views. It holds no derate, since write_timing_model leaves"
-  puts $target "   set_timing_derate out. The SRAMs inside have only a typical view in the kit, which"
-  puts $target "   scripts/longlife_grade.py scales to this corner by the standard cells' ratio, so every figure"
-  puts $target "   here that an SRAM path sets is an estimate. */"
+  puts $target "   parasitics and the long-life cell views. The long-life cell delay derates of this corner"
+  puts $target [format "   (cells %s early, %s late; SRAMs %s early, %s late) are built into the delays, since" \
+    [dict get $factors cell early] [dict get $factors cell late] [dict get $factors sram early] \
+    [dict get $factors sram late]]
+  puts $target "   write_timing_model sets set_timing_derate aside. The net delay derates (early"
+  puts $target [format "   %s, late %s) are not held: without them the block's boundary slacks gain at most %.1f ps." \
+    [dict get $factors net early] [dict get $factors net late] [expr {$optimism * 1000}]]
+  puts $target "   The SRAMs inside have only a typical view in the kit, which scripts/longlife_grade.py scales"
+  puts $target "   to this corner by the standard cells' ratio, so every figure here that an SRAM path sets is"
+  puts $target "   an estimate. */"
   puts -nonewline $target $text
   close $target
   puts "corner_views: $lib_file written"
   exit 0
 }
 
-# Reports go beside the views unless a folder is named
-set report_dir [expr {[env_set VIEW_REPORT_DIR] ? $::env(VIEW_REPORT_DIR) : $out}]
-file mkdir $report_dir
 
 # Write the constraints as read, standing alone
 # The port delays keep the reference pins that at_mean_arrival chose in this session, and the
