@@ -25,13 +25,11 @@ grade: build/grade/grade.txt
 build/grade/grade.txt: scripts/longlife_grade.py
 	$(PYTHON) scripts/longlife_grade.py --out build/grade --selftest
 
-# The Liberty copies that carry the long-life cell derates into the timing views: every cell_rise and
-# cell_fall table scaled and nothing else changed, and the comparison rejects the underated source
+# The SDF derating that carries the long-life derates into the timing views, on a sample and on unreadable
+# delay lines, which it must reject
 .PHONY: derate-selftest
-derate-selftest: grade
-	$(PYTHON) scripts/derate_liberty.py build/grade/sky130_fd_sc_hd__ss_100C_1v60.lib \
-		build/derate_selftest/sky130_fd_sc_hd__ss_100C_1v60__late.lib --factor 1.13 --library derate_selftest \
-		--selftest
+derate-selftest:
+	$(PYTHON) scripts/derate_sdf.py --selftest
 
 # Unit benches: the transform engine against the model, the fill path, the AHB side and bridge, the line path
 unit:

@@ -70,33 +70,9 @@ proc longlife_factors {corner script} {
 
 # Load only this corner's long-life views, as sign-off does
 # With several corners in one session, a view written for the fast corner gets the slow clock-to-output.
-# The timing view session reads copies with the long-life cell derates built into their delay tables:
-# the late copies for max analysis, the early ones for min analysis.
-set libraries [list sky130_fd_sc_hd__$corner]
+read_liberty $::env(GRADE_DIR)/sky130_fd_sc_hd__$corner.lib
 foreach sram $srams {
-  lappend libraries ${sram}__$corner
-}
-if {[env_set VIEW_LIBERTY]} {
-  set factors [longlife_factors $corner $::env(CONSTRAINTS_DIR)/longlife.tcl]
-  set derated_dir $::env(VIEW_WORK)/derated_$corner
-  file mkdir $derated_dir
-  set project_dir [file dirname $::env(FLOW_DIR)]
-  foreach side {late early} {
-    foreach library $libraries {
-      set target [expr {[string match sky130_sram_* $library] ? "sram" : "cell"}]
-      set factor [dict get $factors $target $side]
-      set copy $derated_dir/${library}__$side.lib
-      exec python3 $project_dir/scripts/derate_liberty.py $::env(GRADE_DIR)/$library.lib $copy --factor $factor \
-        --library ${library}__$side --selftest \
-        --note "$library.lib with the long-life $side derate of $target delays, $factor, built in" \
-        >@ stdout 2>@ stderr
-      read_liberty [expr {$side eq "late" ? "-max" : "-min"}] $copy
-    }
-  }
-} else {
-  foreach library $libraries {
-    read_liberty $::env(GRADE_DIR)/$library.lib
-  }
+  read_liberty $::env(GRADE_DIR)/${sram}__$corner.lib
 }
 read_db $::env(VIEW_ODB)
 
@@ -116,12 +92,12 @@ if {[env_set VIEW_ESTIMATE]} {
 }
 
 # Read the mode's constraints with the built tree, the derates of this corner and the test controls held
-# The views and the boundary reference are written without the SDC's driving cells: write_timing_model
-# would add the clock port's driver into every arc.
+# The views are written without the SDC's driving cells: write_timing_model would add the clock port's
+# driver into every arc.
 set ::env(SIGNOFF_CORNER) $corner
 unset -nocomplain ::env(TEST_CONTROLS)
 set ::clock_tree_built 1
-if {[env_set VIEW_LIBERTY] || [env_set VIEW_BOUNDARY]} {
+if {[env_set VIEW_LIBERTY]} {
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
 }
@@ -191,80 +167,61 @@ proc compare_boundary {reference measured tolerance} {
   return [list $largest $faults]
 }
 
-# Write the reference for the timing view: each port's boundary slack under set_timing_derate, with the
-# kit-derived long-life views, as sign-off times the block
-set boundary_file $::env(VIEW_WORK)/boundary_$corner.txt
-if {[env_set VIEW_BOUNDARY]} {
-  file mkdir $::env(VIEW_WORK)
-  set target [open $boundary_file w]
-  puts $target [join [boundary_slacks] "\n"]
-  close $target
-  puts "corner_views: boundary slacks under the long-life derates written to $boundary_file"
-  exit 0
-}
-
-# Write the timing view, in a session without driving cells, and mark it as an estimate
-# write_timing_model sets every derate aside, so the cell derates are built into the libraries read above.
-# Before writing, the boundary slacks with those libraries and the net derates alone must match the
-# reference to within 2 ps; the slacks without the net derates, as the view holds them, are reported too.
+# Write the timing view, in a session without driving cells, with the long-life derates as annotated delays
+# write_timing_model sets every derate aside. So the session times each data port's worst setup and hold
+# path under set_timing_derate, writes the computed delays as SDF (write_sdf leaves the derates out),
+# multiplies them by the derates (scripts/derate_sdf.py), reads them back with the derates unset, and
+# times the same paths again: each must match within 1 ps before the view is written from those delays.
 if {[env_set VIEW_LIBERTY]} {
-  set tolerance 0.002
-  if {![file isfile $boundary_file]} {
-    utl::error FLW 865 "corner_views: no boundary reference $boundary_file; run the VIEW_BOUNDARY session first"
+  set tolerance 0.001
+  set factors [longlife_factors $corner $::env(CONSTRAINTS_DIR)/longlife.tcl]
+  set work $::env(VIEW_WORK)
+  file mkdir $work
+  set reference [boundary_slacks]
+  write_sdf -digits 6 $work/baq_rc_${corner}_underated.sdf
+  set project_dir [file dirname $::env(FLOW_DIR)]
+  set pairs {}
+  foreach target {cell sram net} {
+    lappend pairs [dict get $factors $target early],[dict get $factors $target late]
   }
-  set source [open $boundary_file]
-  set reference [split [string trim [read $source]] "\n"]
-  close $source
+  lassign $pairs cell_pair sram_pair net_pair
+  exec python3 $project_dir/scripts/derate_sdf.py $work/baq_rc_${corner}_underated.sdf \
+    $work/baq_rc_${corner}_derated.sdf --cell $cell_pair --macro $sram_pair --net $net_pair \
+    --macro-pattern sky130_sram_* --selftest >@ stdout 2>@ stderr
   unset_timing_derate
-  set_timing_derate -early -net_delay [dict get $factors net early]
-  set_timing_derate -late -net_delay [dict get $factors net late]
-  set with_nets [boundary_slacks]
-  lassign [compare_boundary $reference $with_nets $tolerance] largest faults
-  unset_timing_derate
-  set without_nets [boundary_slacks]
-  lassign [compare_boundary $with_nets $without_nets 1e9] net_share net_faults
-  set optimism 0.0
-  foreach a $with_nets b $without_nets {
-    foreach x [lrange $a 1 2] y [lrange $b 1 2] {
-      if {$x ne "-" && $y ne "-"} {
-        set optimism [expr {max($optimism, $y - $x)}]
-      }
-    }
-  }
+  read_sdf $work/baq_rc_${corner}_derated.sdf
+  set annotated [boundary_slacks]
+  lassign [compare_boundary $reference $annotated $tolerance] largest faults
 
   # The comparison must reject a reference with one slack moved by 10 ps
-  set moved [lreplace $reference 0 0 [lreplace [lindex $reference 0] 1 1 \
-    [expr {[lindex $reference 0 1] eq "-" ? 0.0 : [lindex $reference 0 1] + 0.010}]]]
-  lassign [compare_boundary $moved $with_nets $tolerance] - rejected
+  set first [lindex $reference 0]
+  set moved [lreplace $reference 0 0 [lreplace $first 1 1 \
+    [expr {[lindex $first 1] eq "-" ? 0.0 : [lindex $first 1] + 0.010}]]]
+  lassign [compare_boundary $moved $annotated $tolerance] - rejected
   if {![llength $rejected]} {
-    lappend faults "the comparison accepted a reference with [lindex $reference 0 0] moved by 10 ps"
+    lappend faults "the comparison accepted a reference with [lindex $first 0] moved by 10 ps"
   }
-  set report [open $report_dir/view_derate_$corner.txt w]
-  puts $report "Timing view of baq_rc at $corner: long-life derates"
-  puts $report [format "cell delays: early %s, late %s; SRAM delays: early %s, late %s (built into the libraries)" \
-    [dict get $factors cell early] [dict get $factors cell late] [dict get $factors sram early] \
-    [dict get $factors sram late]]
-  puts $report [format "net delays: early %s, late %s (not held by the view)" [dict get $factors net early] \
-    [dict get $factors net late]]
+  set report_file $report_dir/view_derate_$corner.txt
+  set report [open $report_file w]
+  puts $report "Timing view of baq_rc at $corner: long-life derates as annotated delays"
+  puts $report [format "derates (early, late): cells %s, SRAMs %s, wires %s" $cell_pair $sram_pair $net_pair]
   puts $report [format "ports compared: %d; largest difference from set_timing_derate: %.4f ns (tolerance %.3f)" \
-    [llength $with_nets] $largest $tolerance]
-  puts $report [format "largest slack gain without the net derates, as the view holds them: %.4f ns" $optimism]
+    [llength $annotated] $largest $tolerance]
   puts $report "selftest: a reference with one slack moved by 10 ps gave [llength $rejected] fault(s)"
-  puts $report [format "%-40s %10s %10s %10s %10s %10s %10s" port ref_setup ref_hold setup hold view_setup view_hold]
-  foreach a $reference b $with_nets c $without_nets {
-    puts $report [format "%-40s %10s %10s %10s %10s %10s %10s" [lindex $b 0] {*}[lrange $a 1 2] {*}[lrange $b 1 2] \
-      {*}[lrange $c 1 2]]
+  puts $report [format "%-40s %10s %10s %10s %10s" port derate_setup derate_hold view_setup view_hold]
+  foreach a $reference b $annotated {
+    puts $report [format "%-40s %10s %10s %10s %10s" [lindex $b 0] {*}[lrange $a 1 2] {*}[lrange $b 1 2]]
   }
   foreach fault $faults {
     puts $report "FAIL $fault"
   }
   close $report
   if {[llength $faults]} {
-    utl::error FLW 866 "corner_views: [llength $faults] boundary slacks with the derated libraries differ from\
-      set_timing_derate, first: [lindex $faults 0]; see $report_dir/view_derate_$corner.txt"
+    utl::error FLW 866 "corner_views: [llength $faults] boundary slacks with the derated delays differ from\
+      set_timing_derate, first: [lindex $faults 0]; see $report_file"
   }
-  puts [format "corner_views: derated libraries match set_timing_derate at %d ports within %.4f ns; without the\
-    net derates the view gains at most %.4f ns" [llength $with_nets] $largest $optimism]
+  puts [format "corner_views: derated delays match set_timing_derate at %d ports within %.4f ns" \
+    [llength $annotated] $largest]
 
   set lib_file $out/baq_rc_$corner.lib
   write_timing_model -library_name baq_rc_$corner -cell_name baq_rc $lib_file
@@ -275,13 +232,9 @@ if {[env_set VIEW_LIBERTY]} {
   set text [regsub {comment\s*:\s*"";} $text "comment : \"$note\";"]
   set target [open $lib_file w]
   puts $target "/* Timing model of baq_rc at $corner, mode $mode, from the routed layout $variant with extracted"
-  puts $target "   parasitics and the long-life cell views. The long-life cell delay derates of this corner"
-  puts $target [format "   (cells %s early, %s late; SRAMs %s early, %s late) are built into the delays, since" \
-    [dict get $factors cell early] [dict get $factors cell late] [dict get $factors sram early] \
-    [dict get $factors sram late]]
-  puts $target "   write_timing_model sets set_timing_derate aside. The net delay derates (early"
-  puts $target [format "   %s, late %s) are not held: without them the block's boundary slacks gain at most %.1f ps." \
-    [dict get $factors net early] [dict get $factors net late] [expr {$optimism * 1000}]]
+  puts $target "   parasitics and the long-life cell views. The long-life derates of this corner (early, late:"
+  puts $target "   cells $cell_pair, SRAMs $sram_pair, wires $net_pair) are in its delays, which were read as"
+  puts $target "   annotated delays, since write_timing_model sets set_timing_derate aside."
   puts $target "   The SRAMs inside have only a typical view in the kit, which scripts/longlife_grade.py scales"
   puts $target "   to this corner by the standard cells' ratio, so every figure here that an SRAM path sets is"
   puts $target "   an estimate. */"
@@ -290,7 +243,6 @@ if {[env_set VIEW_LIBERTY]} {
   puts "corner_views: $lib_file written"
   exit 0
 }
-
 
 # Write the constraints as read, standing alone
 # The port delays keep the reference pins that at_mean_arrival chose in this session, and the

@@ -181,9 +181,9 @@ flow-route-image:
 # Hand-off views of the final block in build/handoff: GDS, LEF abstract, netlist with its diodes, the SDC of
 # each mode, and SPEF and Liberty for each corner. Each corner is read in sessions of its own, since with
 # several corners loaded the fast view gets the slow corner's delays. The first session of a corner extracts its SPEF and writes
-# the reports; the second times each port's boundary paths under the long-life derates, without the SDC's
-# driving cells; the third reads copies of the libraries with the cell derates built in, checks them against
-# those slacks, and writes the Liberty view.
+# the reports; the second, without the SDC's driving cells, writes the delays with the long-life derates
+# built in as annotated delays, checks them port by port against set_timing_derate, and writes the Liberty
+# view from them.
 HANDOFF_DIR = $(CURDIR)/build/handoff
 HANDOFF_REPORTS = $(ROUTE_REPORTS)/final
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -219,8 +219,6 @@ handoff-docs:
 
 $(addprefix handoff-,$(HANDOFF_CORNERS)): handoff-%:
 	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(if $(filter ss_%,$*),1,0) \
-		openroad -threads 2 -no_init -exit flow/corner_views.tcl
-	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SPEF=$(HANDOFF_DIR)/baq_rc_$*.spef VIEW_BOUNDARY=1 \
 		openroad -threads 2 -no_init -exit flow/corner_views.tcl
 	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SPEF=$(HANDOFF_DIR)/baq_rc_$*.spef VIEW_LIBERTY=1 \
 		openroad -threads 2 -no_init -exit flow/corner_views.tcl
