@@ -133,12 +133,14 @@ proc boundary_slacks {} {
   return $lines
 }
 
-# Compare the boundary slacks with the derated copies against the reference with set_timing_derate.
-# Return the largest difference (ns) and the faults: a port missing on one side, a path that exists on one
-# side only, or a difference over the tolerance.
+# Compare the boundary slacks with the derated delays against the reference with set_timing_derate.
+# Return the largest amount by which a slack is above the reference (optimism), the largest amount by which
+# one is below it (pessimism), both in ns, and the faults: a port missing on one side, a path that exists
+# on one side only, or optimism over the tolerance.
 proc compare_boundary {reference measured tolerance} {
   set faults {}
-  set largest 0.0
+  set optimism 0.0
+  set pessimism 0.0
   set expected [dict create]
   foreach line $reference {
     dict set expected [lindex $line 0] [lrange $line 1 2]
@@ -156,22 +158,24 @@ proc compare_boundary {reference measured tolerance} {
       if {($value eq "-") != ($want eq "-")} {
         lappend faults "$port $check: $value here, $want in the reference"
       } elseif {$value ne "-"} {
-        set difference [expr {abs($value - $want)}]
-        set largest [expr {max($largest, $difference)}]
-        if {$difference > $tolerance} {
+        set optimism [expr {max($optimism, $value - $want)}]
+        set pessimism [expr {max($pessimism, $want - $value)}]
+        if {$value - $want > $tolerance} {
           lappend faults [format "%s %s: %.4f here, %.4f in the reference" $port $check $value $want]
         }
       }
     }
   }
-  return [list $largest $faults]
+  return [list $optimism $pessimism $faults]
 }
 
 # Write the timing view, in a session without driving cells, with the long-life derates as annotated delays
 # write_timing_model sets every derate aside. So the session times each data port's worst setup and hold
 # path under set_timing_derate, writes the computed delays as SDF (write_sdf leaves the derates out),
 # multiplies them by the derates (scripts/derate_sdf.py), reads them back with the derates unset, and
-# times the same paths again: each must match within 1 ps before the view is written from those delays.
+# times the same paths again. No slack may come out more than 1 ps above the reference; where two arc sets
+# join the same pins, derate_sdf.py merges them pessimistically, and the largest slack below the reference
+# is reported.
 if {[env_set VIEW_LIBERTY]} {
   set tolerance 0.001
   set factors [longlife_factors $corner $::env(CONSTRAINTS_DIR)/longlife.tcl]
@@ -191,13 +195,13 @@ if {[env_set VIEW_LIBERTY]} {
   unset_timing_derate
   read_sdf $work/baq_rc_${corner}_derated.sdf
   set annotated [boundary_slacks]
-  lassign [compare_boundary $reference $annotated $tolerance] largest faults
+  lassign [compare_boundary $reference $annotated $tolerance] optimism pessimism faults
 
-  # The comparison must reject a reference with one slack moved by 10 ps
+  # The comparison must reject a reference with one slack 10 ps below the measured one
   set first [lindex $reference 0]
   set moved [lreplace $reference 0 0 [lreplace $first 1 1 \
-    [expr {[lindex $first 1] eq "-" ? 0.0 : [lindex $first 1] + 0.010}]]]
-  lassign [compare_boundary $moved $annotated $tolerance] - rejected
+    [expr {[lindex $annotated 0 1] eq "-" ? 0.0 : [lindex $annotated 0 1] - 0.010}]]]
+  lassign [compare_boundary $moved $annotated $tolerance] - - rejected
   if {![llength $rejected]} {
     lappend faults "the comparison accepted a reference with [lindex $first 0] moved by 10 ps"
   }
@@ -205,9 +209,9 @@ if {[env_set VIEW_LIBERTY]} {
   set report [open $report_file w]
   puts $report "Timing view of baq_rc at $corner: long-life derates as annotated delays"
   puts $report [format "derates (early, late): cells %s, SRAMs %s, wires %s" $cell_pair $sram_pair $net_pair]
-  puts $report [format "ports compared: %d; largest difference from set_timing_derate: %.4f ns (tolerance %.3f)" \
-    [llength $annotated] $largest $tolerance]
-  puts $report "selftest: a reference with one slack moved by 10 ps gave [llength $rejected] fault(s)"
+  puts $report [format "ports compared: %d; largest slack above set_timing_derate's: %.4f ns (at most %.3f);\
+    largest below it: %.4f ns" [llength $annotated] $optimism $tolerance $pessimism]
+  puts $report "selftest: a reference with one slack 10 ps below the view's gave [llength $rejected] fault(s)"
   puts $report [format "%-40s %10s %10s %10s %10s" port derate_setup derate_hold view_setup view_hold]
   foreach a $reference b $annotated {
     puts $report [format "%-40s %10s %10s %10s %10s" [lindex $b 0] {*}[lrange $a 1 2] {*}[lrange $b 1 2]]
@@ -217,11 +221,11 @@ if {[env_set VIEW_LIBERTY]} {
   }
   close $report
   if {[llength $faults]} {
-    utl::error FLW 866 "corner_views: [llength $faults] boundary slacks with the derated delays differ from\
-      set_timing_derate, first: [lindex $faults 0]; see $report_file"
+    utl::error FLW 866 "corner_views: [llength $faults] boundary slacks with the derated delays are above\
+      set_timing_derate's, first: [lindex $faults 0]; see $report_file"
   }
-  puts [format "corner_views: derated delays match set_timing_derate at %d ports within %.4f ns" \
-    [llength $annotated] $largest]
+  puts [format "corner_views: derated delays at %d ports: at most %.4f ns above set_timing_derate's slack, at\
+    most %.4f ns below it" [llength $annotated] $optimism $pessimism]
 
   set lib_file $out/baq_rc_$corner.lib
   write_timing_model -library_name baq_rc_$corner -cell_name baq_rc $lib_file

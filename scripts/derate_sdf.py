@@ -8,7 +8,10 @@
 # by the late one, and the session reads the result back as annotated delays. Timing checks are left out,
 # so that the library's setup and hold times stay computed from each transition, as set_timing_derate
 # -cell_delay and -net_delay leave them (annotated from write_sdf's file, a hold time was 19 ps off). A
-# delay line that does not have the form written by write_sdf stops the script.
+# delay line that does not have the form written by write_sdf stops the script. Two IOPATH lines between the
+# same pins (two arc sets, as in an exclusive-or) are merged into one with the earliest minimum and the latest
+# maximum: a reader applies a line to every arc between its pins, and a hold time was 110 ps optimistic
+# where the second line overrode the first.
 
 import argparse
 import fnmatch
@@ -37,33 +40,71 @@ class Factors:
         return self.cell
 
 
-def scale_triples(text, early, late):
-    """Scale ' (min::max)' triples, keeping an empty ' ()' (no such transition); return the new text, or
-    None when a value cannot be read or no value is given."""
+def read_values(text):
+    """Read ' (min::max)' triples and empty ' ()' (no such transition) into a list of (min, max) or None;
+    return None when a value cannot be read or no value is given."""
     values = VALUE.findall(text)
     if "".join(f" ({value})" for value in values) != text:
         return None
-    scaled = []
+    parsed = []
     for value in values:
         if value == "":
-            scaled.append(" ()")
+            parsed.append(None)
             continue
         parts = value.split(":")
         if len(parts) != 3 or parts[1] != "" or not NUMBER.match(parts[0]) or not NUMBER.match(parts[2]):
             return None
-        scaled.append(f" ({float(parts[0]) * early:.6f}::{float(parts[2]) * late:.6f})")
-    if all(value == " ()" for value in scaled):
+        parsed.append((float(parts[0]), float(parts[2])))
+    if all(value is None for value in parsed):
         return None
-    return "".join(scaled)
+    return parsed
+
+
+def merge_values(lines):
+    """Merge the values of several IOPATH lines between the same pins: the earliest minimum and the latest
+    maximum of each transition. A single value stands for both transitions."""
+    width = max(len(values) for values in lines)
+    merged = []
+    for index in range(width):
+        present = [values[index if len(values) > 1 else 0] for values in lines]
+        present = [value for value in present if value is not None]
+        merged.append((min(value[0] for value in present), max(value[1] for value in present)) if present else None)
+    return merged
+
+
+def format_values(values, early, late):
+    return "".join(" ()" if value is None else f" ({value[0] * early:.6f}::{value[1] * late:.6f})"
+                   for value in values)
 
 
 def derate_lines(lines, factors):
-    """Yield the derated lines; count each kind of delay line; raise ValueError on an unreadable one."""
-    counts = {"IOPATH": 0, "INTERCONNECT": 0, "TIMINGCHECK": 0}
+    """Return the derated lines and the count of each kind of delay line; raise ValueError on an unreadable
+    one. OpenSTA writes one IOPATH line for each timing arc set, so a cell with two arc sets between the same
+    pins (an exclusive-or, or a multiplexer's select) gets two lines, which a reader cannot tell apart; such
+    lines are merged into one with the earliest minimum and the latest maximum, which times both arc sets
+    pessimistically."""
+    counts = {"IOPATH": 0, "INTERCONNECT": 0, "TIMINGCHECK": 0, "merged": 0}
     cell_type = None
     result = []
     depth = 0
+    run = []
+
+    def flush():
+        groups = {}
+        for indent, source, sink, values, run_type in run:
+            groups.setdefault((source, sink), []).append((indent, values, run_type))
+        for (source, sink), members in groups.items():
+            indent, _, run_type = members[0]
+            values = merge_values([member[1] for member in members])
+            if len(members) > 1:
+                counts["merged"] += 1
+            early, late = factors.of("IOPATH", run_type)
+            result.append(f"{indent}(IOPATH {source} {sink}{format_values(values, early, late)})\n")
+        run.clear()
+
     for number, line in enumerate(lines, 1):
+        if run and "(IOPATH" not in line:
+            flush()
         # Leave out each TIMINGCHECK group, to the parenthesis that closes it
         if depth or line.lstrip().startswith("(TIMINGCHECK"):
             if not depth:
@@ -81,15 +122,20 @@ def derate_lines(lines, factors):
         match = DELAY_LINE.match(line.rstrip("\n"))
         if not match:
             raise ValueError(f"line {number} cannot be read: {line.strip()}")
-        indent, kind, source, sink, values = match.groups()
+        indent, kind, source, sink, text = match.groups()
         if kind == "IOPATH" and cell_type is None:
             raise ValueError(f"line {number}: IOPATH outside a CELL with a CELLTYPE")
-        early, late = factors.of(kind, cell_type or "")
-        scaled = scale_triples(values, early, late)
-        if scaled is None:
+        values = read_values(text)
+        if values is None:
             raise ValueError(f"line {number}: delays not in the form (min::max): {line.strip()}")
-        result.append(f"{indent}({kind} {source} {sink}{scaled})\n")
         counts[kind] += 1
+        if kind == "IOPATH":
+            run.append((indent, source, sink, values, cell_type))
+            continue
+        early, late = factors.of(kind, "")
+        result.append(f"{indent}({kind} {source} {sink}{format_values(values, early, late)})\n")
+    if run:
+        flush()
     if depth:
         raise ValueError("the file ends inside a TIMINGCHECK group")
     return result, counts
@@ -103,6 +149,8 @@ def selftest():
         ' (CELL\n', '  (CELLTYPE "sky130_fd_sc_hd__buf_1")\n',
         '    (IOPATH A X (1.000000::1.000000) (2.000000::2.000000))\n',
         '    (IOPATH RESET_B Q () (1.000000::1.000000))\n',
+        '    (IOPATH S X (1.000000::1.000000) (3.000000::3.000000))\n',
+        '    (IOPATH S X (2.000000::2.000000) (0.500000::0.500000))\n',
         '   (TIMINGCHECK\n', '    (HOLD (posedge D) (posedge CLK) (0.500000::0.500000))\n', '   )\n',
         ' (CELL\n', '  (CELLTYPE "sky130_sram_1kbyte_1rw1r_32x256_8")\n',
         '    (IOPATH clk0 dout0[0] (1.000000::1.000000))\n',
@@ -111,13 +159,14 @@ def selftest():
     expected[2] = '    (INTERCONNECT a/X b/A (0.095000::0.210000))\n'
     expected[5] = '    (IOPATH A X (0.950000::1.130000) (1.900000::2.260000))\n'
     expected[6] = '    (IOPATH RESET_B Q () (0.950000::1.130000))\n'
-    expected[12] = '    (IOPATH clk0 dout0[0] (0.850000::1.230000))\n'
-    del expected[7:10]
+    expected[7] = '    (IOPATH S X (0.950000::2.260000) (0.475000::3.390000))\n'
+    expected[14] = '    (IOPATH clk0 dout0[0] (0.850000::1.230000))\n'
+    del expected[8:12]
     result, counts = derate_lines(sample, factors)
     faults = []
     if result != expected:
         faults.append("the sample was not derated as expected")
-    if counts != {"IOPATH": 3, "INTERCONNECT": 1, "TIMINGCHECK": 1}:
+    if counts != {"IOPATH": 5, "INTERCONNECT": 1, "TIMINGCHECK": 1, "merged": 1}:
         faults.append(f"the sample's delay lines were counted as {counts}")
     for bad in ['    (IOPATH A X (1.0))\n', '    (IOPATH A X (1.0:1.0:1.0))\n', '    (INTERCONNECT a/X b/A (x::1.0))\n',
                 '    (IOPATH A X () ())\n']:
@@ -177,7 +226,8 @@ def main():
         handle.writelines(result)
     print(f"derate_sdf: {arguments.target.name}: {counts['IOPATH']} cell delays and {counts['INTERCONNECT']} wire "
           f"delays derated (cells {arguments.cell}, macros {arguments.macro}, wires {arguments.net}), "
-          f"{counts['TIMINGCHECK']} timing check groups left out", flush=True)
+          f"{counts['TIMINGCHECK']} timing check groups left out, {counts['merged']} pairs of arc sets between the "
+          f"same pins merged", flush=True)
     return 1 if faults else 0
 
 
