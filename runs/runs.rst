@@ -478,3 +478,17 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - 515,044
      - ``signoff.rst``: SIGNOFF PASS (29 checks) in one command, 2 h 32 min; ``signoff.csv`` and the routed
        picture byte for byte as in runs C and D; trunk report 645 exceptions
+   * - ``bands_final`` (76c232b), run F: one ``make signoff`` from an empty ``build/`` of a fresh clone on a
+       replaced machine, with the hand-off views' derates
+     - final, sign-off
+     - +0.047 (sign-off, ss)
+     - 0.000
+     - +0.091 (sign-off, ff)
+     - 0 (global route)
+     - 0 router markers, 0 DRC violations, 0 antenna nets
+     - 515,044
+     - ``signoff.rst``: SIGNOFF PASS (29 checks) in one command, 2 h 14 min; ``signoff.csv`` and the routed
+       picture byte for byte as in runs C, D and E; Liberty views with the long-life derates, no port's
+       slack more than 1 ps above sign-off's timing (``handoff/derated_views.rst``); trunk report 645 exceptions, of
+       which 499 lie in runs below met3 over 5 um long or between two met3 pieces
+       (``route/trunk_reroute_trials.rst``)

@@ -1,5 +1,5 @@
-Sign-off of Release 1.3, and of Release 1.2 and its fifth ECO round
-====================================================================
+Sign-off of Release 1.4, Release 1.3, and Release 1.2 and its fifth ECO round
+==============================================================================
 
 Runs
 ----
@@ -23,9 +23,42 @@ Five runs of the same flow, each in a fresh clone with an empty ``build/`` (a li
   run of Release 1.3 (`Run D: one command at b2052e1`_ below).
 - **E**, ``make signoff`` at commit 53cdfd2 in one command on a replaced machine, started 08:36 UTC
   (`Run E: the same layout rebuilt on a replaced machine`_ below).
+- **F**, ``make signoff`` at commit 76c232b in one command on another replaced machine, started 15:25 UTC
+  on the next day: the release run of Release 1.4, whose hand-off views hold the long-life derates
+  (`Run F: one command at 76c232b`_ below).
 
-``runs/signoff.csv`` holds the recorded figures of runs C, D and E, which are the same. The reports themselves are in ``build/signoff/baq_rc``
+``runs/signoff.csv`` holds the recorded figures of runs C, D, E and F, which are the same. The reports themselves are in ``build/signoff/baq_rc``
 and are not committed; what follows is copied from their summaries.
+
+Run F: one command at 76c232b
+-----------------------------
+
+The machine was replaced again, with ``/var/cache`` emptied. Commits after 53cdfd2 change the hand-off
+only: ``make handoff`` now writes each Liberty view with the long-life derates in its delays
+(``handoff/derated_views.rst``); the flow's stages and their inputs are those of run E. ``make signoff`` at
+commit 76c232b, in one command on a fresh clone (``/var/cache/rel_s10/baq_rc``) with an empty ``build/``,
+from 15:25:53 to 17:40:18 UTC (2 h 14 min), at the flow's thread counts. Its sign-off verdict::
+
+    SIGNOFF PASS baq_rc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` and the routed picture came out byte for byte as committed from runs C, D and E. The
+slack of each mode and corner (``func`` setup +0.047, +2.786 and +3.848 ns at ss, tt and ff; hold with
+removal +0.384, +0.196 and +0.091 ns; ``shift`` setup +17.68, +18.71 and +19.07 ns), the IR drop (VDD
+0.749 mV, VSS 0.699 mV) and the clock tree check (``clk_core`` at ss 2.497 to 3.087 ns, skew 0.591 ns)
+equal run D's. The LEF and SDC views have the sizes of run E's. The GDS (125,737,280 bytes) is 28 bytes,
+the netlist (7,531,098 bytes) 7 bytes and each SPEF (76,995,906, 76,192,722 and 75,414,889 bytes) one byte
+longer than run E's; the files of run E are gone with its machine, so the difference was not read (sign-off
+checks this GDS and netlist, and its figures are run E's). The Liberty views are new (169,147, 169,140 and
+169,138 bytes at ss, tt and ff). Own checks: all pass but the trunk report,
+645 exceptions with the same totals as runs D and E. ``make signoff`` ended with exit status 2 from the
+trunk report alone.
+
+Two earlier starts of this run were stopped. The first, at commit 63f59de (views from library copies with
+the cell derates in their tables), was stopped during placement once a test on a placed database showed
+those copies 14 to 26 ps off ``set_timing_derate``. The second, at commit a2d0e9f (views from derated
+SDF), routed the same layout (the same 645 trunk exceptions) and stopped in ``make handoff`` at
+ss_100C_1v60, where the ``in_ready`` hold slack of the view came out 110 ps above the reference; it was
+ended during sign-off's DRC. Commit 76c232b mends that (``handoff/derated_views.rst``).
 
 Run E: the same layout rebuilt on a replaced machine
 ----------------------------------------------------

@@ -152,6 +152,42 @@ none. Step B was not reached, so trial 5 gives no figure. Holding wires is done 
 separate session read from the DEF, the held nets are made special with their shapes as special wires, the
 other nets are routed, and their wiring is put back into the database. That was not tried.
 
+Exceptions joined into runs below met3
+--------------------------------------
+
+The report judges each wire shape below met3 on its own, and a route from a pin up to met3 is often two or
+three shapes in a row (met1, a jog, met2), of which only the first lies within 1 um of the pin. Are the
+exceptions such later pieces of short access routes? ``scripts/trunk_access_probe.tcl`` joins, for each
+trunk net of the report, the wires on li1, met1 and met2 and the vias between them into connected runs
+(shapes on one layer that touch; a via and the shapes it touches on its two layers); a run ends at the
+vias up to met3. It gives each run its total wire length, whether it comes within 1 um of a pin of the net,
+and the report's exceptions it holds, and fails when an exception of the report is not found among the
+wires (run once on a report naming a net that is not in the database: exit 1, ``FAIL net netX of the
+report is not in the database``). Run on the final database of the release run and its report::
+
+    PROBE_ODB=.../bands_final/6_final.odb PROBE_REPORT=.../clock_trunks/bands_final_6_final.txt \
+      PROBE_OUT=access.txt openroad -no_init -threads 1 -exit scripts/trunk_access_probe.tcl
+    trunk_access_probe: 645 exceptions in the report; 351 runs below met3 hold them: 100 touch a pin and
+      are at most 5 um in all (146 exceptions), 210 touch a pin and are longer (409), 41 touch no pin (90);
+      0 not found
+
+==========================  ==================  ==================  ==================
+total wire length of a run  runs at a pin       runs at no pin      exceptions in them
+==========================  ==================  ==================  ==================
+at most 5 um                100                 17                  146 + 31
+5 to 7 um                   100                 4                   131 + 10
+7 to 10 um                  51                  4                   99 + 9
+10 to 15 um                 27                  2                   53 + 2
+15 to 30 um                 17                  5                   46 + 5
+over 30 um                  15                  9                   80 + 33
+==========================  ==================  ==================  ==================
+
+Of the 645 exceptions, 146 are later pieces of an access route that is at most 5 um long in all. The other
+499 lie in runs longer than 5 um that reach a pin (409, of which 230 in runs of 5 to 10 um, about one
+routing cell) or in runs between two met3 pieces that reach no pin (90). Judging access routes as whole
+runs, with the same 5 um, would leave about 500 exceptions: the per-shape rule is not what keeps the
+report from passing. The router runs on met1 and met2 for one routing cell or more beside the pins.
+
 Results
 -------
 
