@@ -95,6 +95,11 @@ source $::env(FLOW_DIR)/place_settings.tcl
 detailed_placement
 check_placement -verbose
 
+# Place the clock delay chains against the tree cells they feed, and the trunk pins clear of the supply
+# straps (trunk_cells.tcl)
+source $::env(FLOW_DIR)/trunk_cells.tcl
+place_trunk_cells 40 1.5
+
 # Let the incremental routes after each repair finish with the same overflow at SRAM pins
 # The flow's incremental calls do not take GLOBAL_ROUTE_ARGS, and without -allow_congestion they stop with
 # GRT-0232 on the overflow that the first route accepted (see GLOBAL_ROUTE_ARGS in config_route.mk).
