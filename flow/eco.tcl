@@ -483,15 +483,49 @@ global_route -end_incremental -allow_congestion
 # Route the changed nets with the detailed-route settings (trunk rule, supply pins of kept cells, antenna
 # repair that accepts the overflow at SRAM pins), then repair antennas and route again
 source $::env(FLOW_DIR)/detail_route_settings.tcl
+
+# The trunk wires that the round left in place are held as fixed wires while it routes (trunk_wires.tcl):
+# in round 1 of the release run at commit e6478ff the round's routes changed the wires of 69 trunk nets
+# whose pins did not move, and their exceptions in the trunk report rose from 209 to 932.
+source $::env(FLOW_DIR)/trunk_wires.tcl
+set held_trunks {}
+set held_pins [dict create]
+foreach net [trunk_nets] {
+  if {[$net getWire] != "NULL"} {
+    lappend held_trunks $net
+    dict set held_pins [$net getName] [net_pin_places $net]
+  }
+}
+set_wire_type $held_trunks FIXED
+puts "eco: [llength $held_trunks] trunk wires held, [expr {[llength [trunk_nets]] - [llength $held_trunks]}] trunk\
+  nets to route"
+
+# A held trunk net that the antenna repair gives a diode loses its wire and is routed
+proc release_changed_trunks {} {
+  global held_trunks held_pins
+  set kept {}
+  foreach net $held_trunks {
+    if {[net_pin_places $net] eq [dict get $held_pins [$net getName]]} {
+      lappend kept $net
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: trunk net [$net getName] changed by the antenna repair, routed again"
+    }
+  }
+  set held_trunks $kept
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
+  release_changed_trunks
   detailed_route {*}$route_args
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+puts "eco: [set_wire_type $held_trunks ROUTED] held trunk wires released"
 
 # Fill, and join the supply pins of the new cells and of the kept cells
 filler_placement $::env(FILL_CELLS)

@@ -140,8 +140,9 @@ flow-detail-route:
 	$(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair round on the routed database with extracted parasitics, and a route of what it changed
-# (flow/eco.tcl); it writes 5_route.odb again and keeps its input as 5_route_before_eco.odb. The clock
-# trunks are then routed again in a session of their own (flow/eco_trunks.tcl).
+# (flow/eco.tcl); it writes 5_route.odb again and keeps its input as 5_route_before_eco.odb. It holds the
+# clock trunk wires as fixed wires while it routes; the trunk nets it changed are then routed again in a
+# session of their own (flow/eco_trunks.tcl).
 .PHONY: flow-eco
 # Four rounds: each repairs what the routes of the round before left. On the layout of commit f079c11 the
 # flow's extraction after round 1 read -0.46 ns of setup at ss, and -0.04 ns after round 2. A round that
