@@ -263,6 +263,19 @@ Results
      - PASS: utilization 43.99%, outline, keep-out (no instance, row, supply shape, or signal wire or via
        below met4 among 63,760 routed nets), 213 signal pins, 10 macros, read registers (farthest 33.9 um),
        4,839 scan flops in 16 chains
+   * - ``bands_final`` ``6_final`` of run G (Release 1.5, one ``make signoff`` at e6478ff)
+     - scan flush, clock gates, floorplan
+     - PASS: 16 chains of 140 to 314 flops, 4,839 flops, 94 s; each engine's gate clocks 99.7% of its
+       registers; floorplan as for run A below (62,947 routed nets, none in the keep-out below met4; read
+       registers farthest 31.7 um)
+   * - ``bands_final`` ``6_final`` of run G, flow's ``6_final.spef``
+     - clock tree
+     - PASS: ``clk_core`` at slow 2.671 to 3.083 ns, skew 0.412 ns; at fast 1.125 to 1.256 ns, skew
+       0.132 ns. ``hclk`` slow 0.777 to 0.826 ns, skew 0.049 ns; fast 0.320 to 0.345 ns, skew 0.025 ns
+   * - ``bands_final`` ``6_final`` of run G
+     - clock trunks
+     - FAIL: 405 trunk nets, 2,394 trunk segments, 1,406 pin-access segments, 3,493 vias, 0 unrouted nets,
+       and 407 exceptions (151 on met1, 256 on met2); 233 on its ``5_2_route.odb``
    * - ``bands_final`` ``6_final`` of run D (Release 1.3, one ``make signoff`` at b2052e1)
      - scan flush, clock gates, clock tree, clock trunks, floorplan
      - as for run C below, with the same figures (the scan flush took 75 s); clock trunks FAIL with the same 645

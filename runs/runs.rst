@@ -492,3 +492,26 @@ global router's; area is the standard-cell area in um2 (macros excluded).
        slack more than 1 ps above sign-off's timing (``handoff/derated_views.rst``); trunk report 645 exceptions, of
        which 499 lie in runs below met3 over 5 um long or between two met3 pieces
        (``route/trunk_reroute_trials.rst``)
+   * - ``bands_final`` (e6478ff), run G: one ``make signoff`` from an empty ``build/`` of a fresh clone on a
+       replaced machine, with the clock trunk cells placed ahead of routing
+     - final, sign-off
+     - +0.002 (sign-off, ss)
+     - 0.000
+     - +0.092 (sign-off, ff)
+     - 0 (global route)
+     - 0 router markers, 0 DRC violations, 0 antenna nets
+     - 515,207
+     - ``signoff.rst``: SIGNOFF PASS (29 checks) in one command, 2 h 28 min; trunk report 233 exceptions after
+       the detailed route and 407 at the end, against 544 and 645 on run F; clock tree check ``clk_core`` skew
+       0.412 ns at ss (``route/clock_trunks.rst``, ``route/trunk_reroute_trials.rst``)
+   * - ``bands_final`` of run G, ECO round 1 again at b83bd2d (trunk wires held), trial
+     - ECO round 1
+     - -
+     - -
+     - -
+     - -
+     - 0 router markers
+     - -
+     - ``route/trunk_reroute_trials.rst``: the round's repairs as in run G, no trunk wire changed, trunk
+       report 233 exceptions against 393 in run G; a trial that wrote the trunk wires back after the round
+       instead gave 824

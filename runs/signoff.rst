@@ -1,5 +1,5 @@
-Sign-off of Release 1.4, Release 1.3, and Release 1.2 and its fifth ECO round
-==============================================================================
+Sign-off of Releases 1.5, 1.4, 1.3, and Release 1.2 and its fifth ECO round
+============================================================================
 
 Runs
 ----
@@ -26,9 +26,59 @@ Five runs of the same flow, each in a fresh clone with an empty ``build/`` (a li
 - **F**, ``make signoff`` at commit 76c232b in one command on another replaced machine, started 15:25 UTC
   on the next day: the release run of Release 1.4, whose hand-off views hold the long-life derates
   (`Run F: one command at 76c232b`_ below).
+- **G**, ``make signoff`` at commit e6478ff in one command on another replaced machine, started 20:27 UTC
+  two days later: the release run of Release 1.5, with the clock trunk cells placed ahead of routing
+  (`Run G: one command at e6478ff`_ below).
 
-``runs/signoff.csv`` holds the recorded figures of runs C, D, E and F, which are the same. The reports themselves are in ``build/signoff/baq_rc``
-and are not committed; what follows is copied from their summaries.
+``runs/signoff.csv`` holds the recorded figures of run G; runs C, D, E and F recorded the same figures as
+each other. The reports themselves are in ``build/signoff/baq_rc`` and are not committed; what follows is
+copied from their summaries.
+
+Run G: one command at e6478ff
+-----------------------------
+
+The machine was replaced again, with ``/var/cache`` emptied. Commit e6478ff adds ``flow/trunk_cells.tcl``
+before the global route (``route/trunk_reroute_trials.rst``); every other stage is that of run F. ``make
+signoff`` at commit e6478ff, in one command on a fresh clone (``/var/cache/rel_s12/baq_rc``) with an empty
+``build/``, from 20:27:44 to 22:55:28 UTC (2 h 28 min), at the flow's thread counts, beside trials at 4
+threads from 21:50. Its sign-off verdict::
+
+    SIGNOFF PASS baq_rc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst slack in ns, each corner timed alone with extracted parasitics, from sign-off's ``slack`` items:
+
+==============  ===============  ===============  ===============
+mode, check     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+==============  ===============  ===============  ===============
+func setup      +0.002           +2.772           +3.842
+func hold       +0.359           +0.195           +0.092
+func removal    +0.530           +0.267           +0.156
+shift setup     +17.677          +18.702          +19.057
+shift hold      +0.359           +0.195           +0.092
+shift removal   +0.561           +0.316           +0.226
+==============  ===============  ===============  ===============
+
+The worst setup path at ss runs from ``u_lb2_o.u_ram.p1_rdata[4]`` (an SRAM read register) to
+``u_fwd.forward.sum_im[16]``; on run F it was +0.047 ns. The worst hold at ff is ``haddr[6]`` into
+``u_ahb.h_addr[6]``, as before. Other figures: 0 pins over their slew, capacitance or fanout limit at any
+corner (worst slew at ss ``place26658/A`` 0.7497 ns against 0.75 ns; worst SRAM pin 0.0256 ns at tt against
+0.04 ns); 0 antenna nets; routing 0 violations and 0 opens of 63,172 signal nets; IR drop VDD 0.749 mV and
+VSS 0.699 mV (0.04%); power 135.9 mW at the workload; DRC 0 violations (236 KLayout rules); LVS 11 of 11
+(555,697 instances, 63,507 nets, 215 ports); clock-pin transition 131.5 ps at tt against 150 ps; port
+registers at most 0.211 ns from the mean ``clk_core`` arrival at ss in the functional mode (limit 0.5 ns).
+``runs/signoff.csv``: cell area 515,207 um2, wire length 3,401,556 um.
+
+Own checks (``make own-checks``): all pass but the trunk report. The clock tree check (``clk_core``, 4,719
+pins): at ss 2.671 to 3.083 ns, skew 0.412 ns (run F 0.591 ns); at ff 1.125 to 1.256 ns, skew 0.132 ns;
+``hclk`` (140 pins) 0.777 to 0.826 ns at ss, skew 0.049 ns, and 0.320 to 0.345 ns at ff, skew 0.025 ns.
+The scan flush passes on 16 chains of 140 to 314 flops (4,839 flops). The trunk report: 405 trunk nets,
+2,394 trunk segments, 1,406 pin access segments, 3,493 vias, 407 exceptions (151 on met1, 256 on met2),
+against 645 on run F (``route/clock_trunks.rst``). ``make signoff`` ended with exit status 2 from the trunk
+report alone.
+
+Views (``make handoff``): GDS 125,803,034 bytes, LEF 65,133, netlist 7,547,784, SDC 91,568 (func) and
+91,656 (shift), Liberty 169,149, 169,138 and 169,137 (ss, tt, ff), SPEF 76,933,254, 76,147,888 and
+75,356,926. The LEF and SDC checks pass.
 
 Run F: one command at 76c232b
 -----------------------------

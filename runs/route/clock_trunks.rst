@@ -1,47 +1,64 @@
-Clock-trunk report of the layout of commit 46b4234
-==================================================
+Clock-trunk report of Release 1.5
+=================================
 
-Run: ``scripts/report_clock_trunks.tcl`` in ``make own-checks`` of run C (``signoff.rst``), on
-``bands_final/6_final.odb`` after the fifth ECO round. The whole report (every segment and via of the 406
-trunk nets, one line each) is ``build/checks/clock_trunks/bands_final_6_final.txt`` and is not committed.
-Run D (Release 1.3, one ``make signoff`` at commit b2052e1) wrote the same report line for line. Its
-summary::
+Run: ``scripts/report_clock_trunks.tcl`` in ``make own-checks`` of run G (``signoff.rst``, the release run of
+Release 1.5 at commit e6478ff), on ``bands_final/6_final.odb`` after the fifth ECO round. The whole report
+(every segment and via of the 405 trunk nets, one line each) is
+``build/checks/clock_trunks/bands_final_6_final.txt`` and is not committed. Its summary::
 
-    report_clock_trunks: 406 trunk nets, 2350 trunk segments, 1667 pin access segments and 3908 vias
-    (not counted as trunk segments), 645 exceptions, 0 unrouted nets
-    report_clock_trunks: FAIL 645 trunk segments off met3 and met4 or off double width and spacing
+    report_clock_trunks: 405 trunk nets, 2394 trunk segments, 1406 pin access segments and 3493 vias
+    (not counted as trunk segments), 407 exceptions, 0 unrouted nets
+    report_clock_trunks: FAIL 407 trunk segments off met3 and met4 or off double width and spacing
 
 By kind and layer:
 
 ==========  ============  ===============  ========
 kind        layer         status           count
 ==========  ============  ===============  ========
-wire        met3          trunk            1,909
-wire        met4          trunk            441
-via         M3M4_PR       trunk via        614
-wire        met1          pin access       846
-wire        met2          pin access       821
-via         below met3    pin access       3,294
-wire        met1          exception        320
-wire        met2          exception        325
+wire        met3          trunk            1,949
+wire        met4          trunk            445
+via         M3M4_PR       trunk via        624
+wire        met1          pin access       811
+wire        met2          pin access       595
+via         below met3    pin access       2,869
+wire        met1          exception        151
+wire        met2          exception        256
 ==========  ============  ===============  ========
 
-The 645 exceptions lie on 237 of the 406 nets; 249 are at most 1 um long, 249 between 1 and 5 um, 118
-between 5 and 20 um and 29 longer. Run A of Release 1.2 had 673 after four ECO rounds (341 on met1, 332 on
-met2), Release 1.1 775 and Release 1.0 668. Every trunk segment on met3 and met4 has 0.60 um, twice the
-default width, in the ``clock_trunk`` rule. Lines of each layer, as the report gives them:
+The 407 exceptions lie on 72 of the 405 nets; 122 are at most 1 um long, 132 between 1 and 5 um, 117
+between 5 and 20 um and 36 longer. Ten lie on the 322 two-pin nets between a delay buffer of the tree's
+balance and the clock buffer it feeds, which ``flow/trunk_cells.tcl`` places pin against pin. Every trunk
+segment on met3 and met4 has 0.60 um, twice the default width, in the ``clock_trunk`` rule.
+
+The same report on the databases of run G between stages (the same script with ``CHECK_ODB`` set to a copy
+of each database):
+
+=================================================  ===========  ======  ======
+database of run G                                  exceptions   met1    met2
+=================================================  ===========  ======  ======
+``5_2_route.odb``, after the detailed route        233          85      148
+after ECO round 1 and its trunk reroute            393          143     250
+after round 2                                      404          149     255
+after round 3                                      400          147     253
+after round 4                                      407          151     256
+after round 5 (``6_final.odb`` the same)           407          151     256
+=================================================  ===========  ======  ======
+
+Earlier layouts: 645 after five ECO rounds on Releases 1.3 and 1.4 (320 on met1, 325 on met2, on 237 of
+406 nets; 544 after their detailed route), 673 on Release 1.2, 775 on Release 1.1 and 668 on Release 1.0.
+
+Lines of each layer, as the report gives them:
 
 ::
 
     clock    net                                      kind  layer  width_um length_um rule         status     location
-    clk_core clk_core                                 wire  met3      0.600      0.23 clock_trunk  trunk      (1637.76 2.08)-(1638.59 2.68)
-    clk_core clk_core                                 wire  met3      0.600      2.99 clock_trunk  trunk      (1637.76 20.44)-(1641.35 21.04)
-    clk_core clk_core                                 wire  met4      0.600     18.36 clock_trunk  trunk      (1637.76 2.08)-(1638.36 21.04)
-    clk_core net30899                                 wire  met4      0.600    341.36 clock_trunk  trunk      (1557.72 776.60)-(1558.32 1118.56)
-    clk_core clk_core                                 via   M3M4_PR        -         - clock_trunk  trunk via  (1637.87 2.21)-(1638.25 2.54)
-    clk_core delaynet_1_clk_core                      wire  met1      0.140      0.44 clock_trunk  pin access (1640.06 608.02)-(1640.64 608.16)
-    clk_core clk_core                                 wire  met2      0.140      0.61 clock_trunk  pin access (1638.22 1.70)-(1638.36 2.45)
-    clk_core clknet_0_clk_core_regs                   wire  met1      0.140      3.17 clock_trunk  exception  (1890.76 1119.38)-(1894.08 1119.52)
-    clk_core clknet_1_1_0_clk_core_regs               wire  met1      0.140      3.91 clock_trunk  exception  (1918.36 705.94)-(1922.41 706.08)
-    clk_core net30899                                 wire  met2      0.140      6.63 clock_trunk  exception  (1558.18 1118.19)-(1558.32 1124.96)
-    clk_core net30899                                 wire  met2      0.140      8.84 clock_trunk  exception  (1614.30 143.07)-(1614.44 152.05)
+    clk_core clk_core                                 wire  met3      0.600     17.25 clock_trunk  trunk      (1637.99 6.16)-(1655.84 6.76)
+    hclk     hclk                                     wire  met3      0.600      0.23 clock_trunk  trunk      (1627.64 2.08)-(1628.47 2.68)
+    clk_core clk_core                                 wire  met4      0.600     14.28 clock_trunk  trunk      (1655.24 6.16)-(1655.84 21.04)
+    clk_core clk_core                                 via   M3M4_PR        -         - clock_trunk  trunk via  (1655.35 6.29)-(1655.73 6.62)
+    clk_core delaynet_1_clk_core                      wire  met1      0.140      2.23 clock_trunk  pin access (1638.22 608.02)-(1640.59 608.16)
+    clk_core clk_core                                 wire  met2      0.140      4.69 clock_trunk  pin access (1638.22 1.70)-(1638.36 6.53)
+    clk_core net30899                                 wire  met1      0.140      6.44 clock_trunk  exception  (1624.88 23.22)-(1631.46 23.36)
+    clk_core clknet_2_0_0_clk_core_regs               wire  met1      0.140      3.63 clock_trunk  exception  (862.66 1036.76)-(866.43 1036.90)
+    clk_core net30899                                 wire  met2      0.140      0.51 clock_trunk  exception  (1624.88 22.71)-(1625.02 23.36)
+    clk_core clknet_2_1_0_clk_core_regs               wire  met2      0.140    102.00 clock_trunk  exception  (830.46 1251.47)-(830.60 1353.61)

@@ -1,5 +1,5 @@
-Trials: where the clock-trunk exceptions lie, and five trunk reroutes
-=====================================================================
+Trials: where the clock-trunk exceptions lie, five trunk reroutes, and the trunk cells and wires held
+=====================================================================================================
 
 Question
 --------
@@ -221,3 +221,64 @@ in five of the exceptions, not all of them, and the database route to it crashes
 attempt: supply via stacks kept clear of the rows where trunk buffers sit (or trunk buffers kept clear of
 the straps), room for a double-width met4 wire in the channel of the ``clk_core`` root, a global-route grid
 fine enough that a pin's routing cell is within the report's 1 um, and the held-wire route from the DEF.
+
+Trunk cells placed ahead of routing (commit e6478ff, Release 1.5)
+-----------------------------------------------------------------
+
+On run F's layout before any ECO round (``5_2_route.odb``), 255 of the 544 exceptions lay on the 322
+two-pin nets between a delay buffer that ``flow/clock_balance.tcl`` adds to an early leaf (182
+``clkdlybuf4s15_1``, 96 ``clkbuf_1``, 44 ``clkdlybuf4s25_1``) and the ``clkbuf_16`` it feeds, nets under
+10 um long, and 71 of the other 289 within 1 um of a met4 supply strap (1.6 um wide, 54.28 um apart for
+each supply). ``flow/trunk_cells.tcl`` runs before the global route (``flow/global_route_settings.tcl``):
+each delay chain goes into the row of the clock buffer it feeds, west of it, each cell's output pin
+against the next one's input pin, and each group (a chain and its buffer, or a lone tree cell with pins on
+trunk nets) moves along its row until its trunk pins stand 1.5 um clear of the met4 straps. The groups are
+locked while the other cells are legalized, and keep the row's orientation: a first version that mirrored
+cells to bring pins together lost the mirroring in the later legalizations of the stage (a trial on run
+F's placement: 494 exceptions after the detailed route). Run G's log::
+
+    trunk_cells: groups 528 chains 322 moved 220 clear 525 near_strap 3 left 0 largest_gap_um 1.11
+
+After the detailed route of run G, the trunk report gave 233 exceptions (12 on the delay nets, 221 on the
+others), against 544 (255 and 289) on run F. After the five ECO rounds 407 were left (table in
+``clock_trunks.rst``), against 645. Of the 233, 148 lie on met2: 64 of them more than 3 um from a pin of
+their net and 69 over 5 um long, most of these the vertical run from a met3 trunk down to a pin some rows
+away. 42 exceptions lie nearest to an antenna diode of the net.
+
+Trunk wires from before the ECO round written back (trial, not taken)
+---------------------------------------------------------------------
+
+The first ECO round of run G raised the exceptions from 233 to 393. Of the 405 trunk nets, the round
+changed the pins of 4 (antenna diodes) and the wires of 69 more; those 73 nets held 209 exceptions before
+the round and 932 after its routes, with single-width routes on met1 and met2 where the rule had been
+lifted for the antenna repair's global route. The trunk reroute after the round took them to 351, and the
+332 nets the round left alone from 24 to 42, since it routes every trunk net again among the other nets.
+
+The trial wrote the 69 wires back from the database the round started from, shape for shape (a wire
+copied opcode by opcode through the wire decoder and encoder, each copy compared shape for shape with its
+source), took out again the 6 restored wires that shared a marker of the router's rule check with another
+net, and routed the trunk nets left without wire. The router's rule check over the whole block afterwards
+found no marker shared by two nets, but the trunk report rose to 824: in its first iteration the router
+counted 683 faults, 543 of them met3 spacing, and routed the restored trunks again. The other nets, routed
+by the round where the trunks had moved away, stood within the trunks' double spacing of the restored
+wires.
+
+Trunk wires held as fixed wires while the ECO round routes (commit b83bd2d)
+---------------------------------------------------------------------------
+
+The detailed router takes a net whose first wire path has the type FIXED for a fixed net and routes no part
+of it again; while any net is fixed, it runs its rip-up iterations in the incremental mode, which keeps the
+wires of routed nets. ``flow/trunk_wires.tcl`` writes a net's wire again, shape for shape, with its paths of
+type FIXED or ROUTED; a round trip over the 405 trunk nets of run G gave the same wire data, opcode for
+opcode. ``flow/eco.tcl`` now holds every trunk wire that the round has not removed as fixed while it
+routes and repairs antennas; a held trunk net that the antenna repair gives a diode loses its wire and is
+routed. ``flow/eco_trunks.tcl`` then routes again only the trunk nets whose wires differ from those before
+the round, with the others held.
+
+Trial on run G's database before the ECO stage (``make flow-eco ECO_ROUNDS=1`` at 4 threads, 48 min): the
+round made the same repairs as in run G (172 cells new, resized or moved; wires of 98 nets removed), held
+405 trunk wires and routed none, and its routes ended with 0 router markers after each of its antenna
+repairs, which inserted diodes on other nets only. The trunk session found no trunk net changed. The trunk
+report after the round: 233 exceptions (85 on met1, 148 on met2), the figure before the round, against 393
+in run G. The other rounds and a whole ``make signoff`` of commit b83bd2d are recorded in ``signoff.rst``
+once run.
