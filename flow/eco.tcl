@@ -508,7 +508,10 @@ proc release_changed_trunks {} {
     if {[net_pin_places $net] eq [dict get $held_pins [$net getName]]} {
       lappend kept $net
     } else {
-      odb::dbWire_destroy [$net getWire]
+      # The antenna repair may have removed the wire already
+      if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       puts "eco: trunk net [$net getName] changed by the antenna repair, routed again"
     }
   }
