@@ -263,6 +263,12 @@ Results
      - PASS: utilization 43.99%, outline, keep-out (no instance, row, supply shape, or signal wire or via
        below met4 among 63,760 routed nets), 213 signal pins, 10 macros, read registers (farthest 33.9 um),
        4,839 scan flops in 16 chains
+   * - ``bands_final`` ``6_final`` of run H (Release 1.6, one ``make signoff`` at b83bd2d)
+     - scan flush, clock gates, clock tree, clock trunks, floorplan
+     - PASS but the trunks: scan flush 16 chains (72 s); ``clk_core`` at slow 2.663 to 3.077 ns, skew
+       0.414 ns, at fast 1.123 to 1.250 ns, skew 0.126 ns; ``hclk`` slow 0.777 to 0.828 ns, skew 0.051 ns,
+       fast 0.320 to 0.346 ns, skew 0.026 ns. Clock trunks FAIL: 405 trunk nets, 2,388 trunk segments,
+       1,376 pin-access segments, 3,361 vias, 0 unrouted nets, 233 exceptions (85 on met1, 148 on met2)
    * - ``bands_final`` ``6_final`` of run G (Release 1.5, one ``make signoff`` at e6478ff)
      - scan flush, clock gates, floorplan
      - PASS: 16 chains of 140 to 314 flops, 4,839 flops, 94 s; each engine's gate clocks 99.7% of its

@@ -515,3 +515,23 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - ``route/trunk_reroute_trials.rst``: the round's repairs as in run G, no trunk wire changed, trunk
        report 233 exceptions against 393 in run G; a trial that wrote the trunk wires back after the round
        instead gave 824
+   * - ``bands_final`` (b83bd2d), run H: one ``make signoff`` from an empty ``build/`` of a fresh clone, with
+       the trunk wires held through the ECO rounds
+     - final, sign-off
+     - +0.006 (sign-off, ss)
+     - 0.000
+     - +0.092 (sign-off, ff)
+     - 0 (global route)
+     - 0 router markers, 0 DRC violations, 0 antenna nets
+     - 515,147
+     - ``signoff.rst``: SIGNOFF PASS (29 checks) in one command, 2 h 52 min; trunk report 233 exceptions,
+       those of the detailed route, unchanged by the five ECO rounds (407 in run G)
+   * - ``bands_final`` of run G after the global route, trunks routed alone then held, trial
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 0 router markers after 23 iterations
+     - -
+     - ``route/trunk_reroute_trials.rst``: crashed in the antenna repair after the route; no trunk report

@@ -1,5 +1,5 @@
-Sign-off of Releases 1.5, 1.4, 1.3, and Release 1.2 and its fifth ECO round
-============================================================================
+Sign-off of Releases 1.6, 1.5, 1.4, 1.3, and Release 1.2 and its fifth ECO round
+==================================================================================
 
 Runs
 ----
@@ -30,9 +30,58 @@ Five runs of the same flow, each in a fresh clone with an empty ``build/`` (a li
   two days later: the release run of Release 1.5, with the clock trunk cells placed ahead of routing
   (`Run G: one command at e6478ff`_ below).
 
-``runs/signoff.csv`` holds the recorded figures of run G; runs C, D, E and F recorded the same figures as
+- **H**, ``make signoff`` at commit b83bd2d in one command, started 23:13 UTC the same night: the release
+  run of Release 1.6, with the trunk wires held through the ECO rounds (`Run H: one command at b83bd2d`_
+  below).
+
+``runs/signoff.csv`` holds the recorded figures of run H; runs C, D, E and F recorded the same figures as
 each other. The reports themselves are in ``build/signoff/baq_rc`` and are not committed; what follows is
 copied from their summaries.
+
+Run H: one command at b83bd2d
+-----------------------------
+
+Commit b83bd2d holds the clock trunk wires as fixed wires while each ECO round routes and routes again
+after it only the trunk nets it changed (``route/trunk_reroute_trials.rst``); every stage before the ECO
+rounds is that of run G, and run H's trunk report after the detailed route equals run G's line for line.
+``make signoff`` at commit b83bd2d, in one command on a fresh clone (``/var/cache/rel_h/baq_rc``) with an
+empty ``build/``, from 23:13:04 to 02:05:17 UTC (2 h 52 min), at the flow's thread counts, beside trials
+at 3 and 8 threads and a CI run. Its sign-off verdict::
+
+    SIGNOFF PASS baq_rc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst slack in ns, each corner timed alone with extracted parasitics, from sign-off's ``slack`` items:
+
+==============  ===============  ===============  ===============
+mode, check     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+==============  ===============  ===============  ===============
+func setup      +0.006           +2.774           +3.844
+func hold       +0.358           +0.196           +0.092
+func removal    +0.534           +0.268           +0.157
+shift setup     +17.678          +18.701          +19.051
+shift hold      +0.358           +0.196           +0.092
+shift removal   +0.560           +0.315           +0.225
+==============  ===============  ===============  ===============
+
+The worst setup path at ss runs from ``u_lb2_o.u_ram.p1_rdata[4]`` to ``u_fwd.forward.sum_im[15]``. Other
+figures: 0 pins over their slew, capacitance or fanout limit at any corner (worst slew at ss
+``place25490/A`` 0.7495 ns against 0.75 ns; worst SRAM pin 0.0256 ns at tt against 0.04 ns); 0 antenna
+nets; routing 0 violations and 0 opens of 63,171 signal nets; IR drop VDD 0.749 mV and VSS 0.699 mV
+(0.04%); power 135.9 mW; DRC 0 violations (236 KLayout rules); LVS 11 of 11 (555,678 instances, 63,506
+nets, 215 ports); clock-pin transition 131.5 ps at tt; port registers at most 0.214 ns from the mean
+``clk_core`` arrival at ss (limit 0.5 ns). ``runs/signoff.csv``: cell area 515,147 um2, wire length
+3,401,322 um.
+
+Own checks: all pass but the trunk report. The clock tree check: ``clk_core`` at ss 2.663 to 3.077 ns, skew
+0.414 ns; at ff 1.123 to 1.250 ns, skew 0.126 ns; ``hclk`` 0.777 to 0.828 ns at ss, skew 0.051 ns, 0.320 to
+0.346 ns at ff, skew 0.026 ns. The scan flush passes on 16 chains of 140 to 314 flops (72 s). The trunk
+report: 405 trunk nets, 2,388 trunk segments, 1,376 pin access segments, 3,361 vias, 233 exceptions (85 on
+met1, 148 on met2), against 407 on run G (``route/clock_trunks.rst``). ``make signoff`` ended with exit
+status 2 from the trunk report alone.
+
+Views: GDS 125,770,624 bytes, LEF 65,133, netlist 7,546,212, SDC 92,684 (func) and 92,772 (shift), Liberty
+169,148, 169,138 and 169,137 (ss, tt, ff), SPEF 76,893,203, 76,112,899 and 75,322,399. The LEF and SDC
+checks pass.
 
 Run G: one command at e6478ff
 -----------------------------

@@ -1,8 +1,20 @@
-Clock-trunk report of Release 1.5
-=================================
+Clock-trunk report of Release 1.6, and of Release 1.5
+=====================================================
 
-Run: ``scripts/report_clock_trunks.tcl`` in ``make own-checks`` of run G (``signoff.rst``, the release run of
-Release 1.5 at commit e6478ff), on ``bands_final/6_final.odb`` after the fifth ECO round. The whole report
+Release 1.6 (run H, ``make signoff`` at commit b83bd2d): ``scripts/report_clock_trunks.tcl`` in ``make
+own-checks`` on ``bands_final/6_final.odb``::
+
+    report_clock_trunks: 405 trunk nets, 2388 trunk segments, 1376 pin access segments and 3361 vias
+    (not counted as trunk segments), 233 exceptions, 0 unrouted nets
+    report_clock_trunks: FAIL 233 trunk segments off met3 and met4 or off double width and spacing
+
+The 233 exceptions (85 on met1, 148 on met2) lie on 68 nets; 78 are at most 1 um long, 73 between 1 and
+5 um, 75 between 5 and 20 um and 7 longer. Their lines are those of run G's report on its
+``5_2_route.odb``, line for line: with the trunk wires held, no ECO round of run H changed a trunk wire
+(the same report on run H's database after each of the five rounds: 233 each time).
+
+Release 1.5 (run G, the release run at commit e6478ff), on ``bands_final/6_final.odb`` after the fifth ECO
+round. The whole report
 (every segment and via of the 405 trunk nets, one line each) is
 ``build/checks/clock_trunks/bands_final_6_final.txt`` and is not committed. Its summary::
 

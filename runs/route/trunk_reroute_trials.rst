@@ -280,5 +280,22 @@ round made the same repairs as in run G (172 cells new, resized or moved; wires 
 405 trunk wires and routed none, and its routes ended with 0 router markers after each of its antenna
 repairs, which inserted diodes on other nets only. The trunk session found no trunk net changed. The trunk
 report after the round: 233 exceptions (85 on met1, 148 on met2), the figure before the round, against 393
-in run G. The other rounds and a whole ``make signoff`` of commit b83bd2d are recorded in ``signoff.rst``
-once run.
+in run G. Run H (``make signoff`` at commit b83bd2d, ``signoff.rst``) then ran all five rounds so: no round
+changed a trunk wire (``eco_trunks: 0 of 405 trunk nets changed`` in each), no antenna repair touched a
+trunk net, and the final report holds run G's 233 exceptions of the detailed route, line for line.
+
+Trunks routed alone first, then held while the other nets are routed (trial, ``scripts/trunk_trial_first.tcl``)
+---------------------------------------------------------------------------------------------------------------
+
+On run G's database after the global route (``5_1_grt.odb``): step ``alone`` removes every other signal net
+and routes the 405 trunk nets in detail along their global routes (1 min 36 s at 3 threads, 0 markers); the
+trunk report there reaches 58 trunk nets (the walk stops where the removed nets were) and counts 106
+exceptions on them, against 150 on the same nets in run G's detailed route. Step ``route`` copies the 405
+trunk wires into ``5_1_grt.odb`` shape for shape, holds them as fixed wires and runs the detailed route of
+the flow's step. At 3 threads the route took 1 h 38 min and 23 iterations and ended with 0 markers (35,391
+in the first iteration, 39 for most of the later ones, shorts between held trunk wires and neighbouring
+nets). The antenna repair that follows then found 49 violations, inserted 65 diodes, and the script
+crashed (signal 11 in ``dbWire::destroy``) on a held trunk net whose wire the repair had already removed.
+Commit 343ae5d guards that case in ``flow/eco.tcl`` and the script; the trial was started again at 8
+threads, and its result is not recorded here. The trunk report of the routed trunks has therefore not been
+taken on a whole layout.
