@@ -134,10 +134,20 @@ flow-grt:
 	$(ROUTE_ORFS) SKIP_REPORT_METRICS=1 do-grt
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_antennas
 
-# Detailed routing runs at twelve threads
+# Detailed routing: the clock trunks by themselves on met3 and met4 (flow/trunk_route.tcl, 8 threads), the
+# block around them at twelve threads (flow/detail_route.tcl), then three rounds of antenna repair, each
+# in a session of its own (flow/route_antennas.tcl); a round without a violation changes nothing
 DETAIL_ROUTE_CORES ?= 12
+ANTENNA_ROUNDS = 1 2 3
 flow-detail-route:
-	$(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks
+	$(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl \
+		RUN_LOG_NAME_STEM=5_2_route
+	for round in $(ANTENNA_ROUNDS); do \
+		ANTENNA_ROUND=$$round $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run \
+			RUN_SCRIPT=$(CURDIR)/flow/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas_$$round || exit 1; \
+	done
+	$(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair round on the routed database with extracted parasitics, and a route of what it changed
 # (flow/eco.tcl); it writes 5_route.odb again and keeps its input as 5_route_before_eco.odb. It holds the

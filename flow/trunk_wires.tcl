@@ -1,4 +1,5 @@
-# Clock trunk wires held in place while the ECO round routes (flow/eco.tcl, flow/eco_trunks.tcl)
+# Clock trunk wires held in place while other nets are routed (flow/detail_route.tcl,
+# flow/route_antennas.tcl, flow/eco.tcl, flow/eco_trunks.tcl)
 #
 # The detailed router takes a net whose first wire path is of type FIXED for a fixed net: it routes no part
 # of it again in any iteration, and routes the other nets around it. A trunk wire is held by writing it
@@ -9,6 +10,35 @@ proc trunk_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] != "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Return the half perimeter of the box around a net's instance pins, in um
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} {
+    return 0
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [ord::dbu_to_microns [expr {$width + $height}]]
+}
+
+# Return the trunk nets that are routed by themselves on the trunk layers (flow/trunk_route.tcl): all but
+# those whose instance pins lie within span um of each other and that have no port
+proc long_trunk_nets {span} {
+  set nets {}
+  foreach net [trunk_nets] {
+    if {[llength [$net getBTerms]] || [pin_span $net] > $span} {
       lappend nets $net
     }
   }
@@ -219,4 +249,84 @@ proc wire_type {net} {
   $decoder begin $wire
   $decoder next
   return [$decoder getWireType]
+}
+
+# Return the steps of a wire of another database with its layers, vias, rules and pins found by name in
+# this one, for the net given
+proc copy_steps {steps net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set copied {}
+  foreach step $steps {
+    set args [lassign $step kind]
+    switch -- $kind {
+      path -
+      junction {
+        lassign $args first type rule
+        if {$kind eq "path"} {
+          set first [$tech findLayer [$first getName]]
+        }
+        if {$rule != "NULL"} {
+          set layer [$tech findLayer [[$rule getLayer] getName]]
+          set rule [[$net getNonDefaultRule] getLayerRule $layer]
+          if {$rule == "NULL"} {
+            utl::error FLW 893 "copy_steps: no rule on [$layer getName] for [$net getName]"
+          }
+        }
+        lappend copied [list $kind $first $type $rule]
+      }
+      tech_via {
+        lassign $args id via
+        lappend copied [list tech_via $id [$tech findVia [$via getName]]]
+      }
+      via {
+        lassign $args id via
+        set block_via [$block findVia [$via getName]]
+        if {$block_via == "NULL"} {
+          utl::error FLW 893 "copy_steps: via [$via getName] of [$net getName] is not in the block"
+        }
+        lappend copied [list via $id $block_via]
+      }
+      iterm {
+        set iterm [lindex $args 0]
+        set inst [$block findInst [[$iterm getInst] getName]]
+        if {$inst == "NULL"} {
+          utl::error FLW 893 "copy_steps: instance [[$iterm getInst] getName] of [$net getName] is not in the block"
+        }
+        lappend copied [list iterm [$inst findITerm [[$iterm getMTerm] getName]]]
+      }
+      bterm {
+        lappend copied [list bterm [$block findBTerm [[lindex $args 0] getName]]]
+      }
+      default {
+        lappend copied $step
+      }
+    }
+  }
+  return $copied
+}
+
+# Give each trunk net of this block the wire of the net of the same name in the database file, with its
+# paths FIXED, checked shape for shape; return the nets so held
+proc hold_trunks_from {file} {
+  if {![file isfile $file]} {
+    utl::error FLW 894 "hold_trunks_from: $file is missing"
+  }
+  set other_db [odb::dbDatabase_create]
+  odb::read_db $other_db $file
+  set other_block [[$other_db getChip] getBlock]
+  set held {}
+  foreach net [trunk_nets] {
+    set other_net [$other_block findNet [$net getName]]
+    if {$other_net == "NULL" || [$other_net getWire] == "NULL"} {
+      continue
+    }
+    write_wire $net [copy_steps [wire_steps [$other_net getWire]] $net] FIXED
+    if {[wire_shapes $net] ne [wire_shapes $other_net]} {
+      utl::error FLW 894 "hold_trunks_from: the wire of [$net getName] was not copied shape for shape"
+    }
+    lappend held $net
+  }
+  odb::dbDatabase_destroy $other_db
+  return $held
 }

@@ -1,0 +1,32 @@
+# Detailed route of the block around the clock trunks of flow/trunk_route.tcl, a flow step
+#
+# The trunk wires of 5_2_trunks.odb are copied into the global-route database as fixed wires
+# (flow/trunk_wires.tcl): the detailed router routes no part of them again and routes every other net,
+# the local trunk nets among them, around them. Once routed, the trunk wires are written again as routed
+# wires, so that later steps may route them again where their pins change. The antenna repair follows in
+# sessions of their own (flow/route_antennas.tcl): the router keeps a net that it first read as fixed for
+# fixed in later calls of the same session, and in a trial that released a repaired trunk net within the
+# session, the net was left without a wire.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/common.tcl
+
+load_design 5_1_grt.odb 5_1_grt.sdc
+if {![grt::have_routes]} {
+  utl::error FLW 896 "detail_route: 5_1_grt.odb holds no global route"
+}
+source $::env(FLOW_DIR)/detail_route_settings.tcl
+set_propagated_clock [all_clocks]
+
+source $::env(FLOW_DIR)/trunk_wires.tcl
+set held [hold_trunks_from $::env(RESULTS_DIR)/5_2_trunks.odb]
+puts "detail_route: [llength $held] of [llength [trunk_nets]] trunk wires copied from 5_2_trunks.odb and held"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 5
+puts "detail_route: [set_wire_type $held ROUTED] held trunk wires released"
+
+if {![design_is_routed -verbose]} {
+  utl::error FLW 896 "detail_route: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
