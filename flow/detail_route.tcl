@@ -7,23 +7,32 @@
 # sessions of their own (flow/route_antennas.tcl): the router keeps a net that it first read as fixed for
 # fixed in later calls of the same session, and in a trial that released a repaired trunk net within the
 # session, the net was left without a wire.
+#
+# Each antenna round runs this step again on its repaired database (DETAIL_ROUTE_INPUT, with the trunk
+# wires of DETAIL_ROUTE_TRUNKS and the router's report DETAIL_ROUTE_DRC); it writes 5_2_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common.tcl
 
-load_design 5_1_grt.odb 5_1_grt.sdc
+proc env_or {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set input [env_or DETAIL_ROUTE_INPUT 5_1_grt.odb]
+set trunk_file [env_or DETAIL_ROUTE_TRUNKS 5_2_trunks.odb]
+set drc_report $::env(REPORTS_DIR)/[env_or DETAIL_ROUTE_DRC 5_route_drc.rpt]
+
+load_design $input 5_1_grt.sdc
 if {![grt::have_routes]} {
-  utl::error FLW 896 "detail_route: 5_1_grt.odb holds no global route"
+  utl::error FLW 896 "detail_route: $input holds no global route"
 }
 source $::env(FLOW_DIR)/detail_route_settings.tcl
 set_propagated_clock [all_clocks]
 
 source $::env(FLOW_DIR)/trunk_wires.tcl
-set held [hold_trunks_from $::env(RESULTS_DIR)/5_2_trunks.odb]
-puts "detail_route: [llength $held] of [llength [trunk_nets]] trunk wires copied from 5_2_trunks.odb and held"
+set held [hold_trunks_from $::env(RESULTS_DIR)/$trunk_file]
+puts "detail_route: $input, [llength $held] of [llength [trunk_nets]] trunk wires copied from $trunk_file and held"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -drc_report_iter_step 5
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 puts "detail_route: [set_wire_type $held ROUTED] held trunk wires released"
 
 if {![design_is_routed -verbose]} {

@@ -135,8 +135,9 @@ flow-grt:
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_antennas
 
 # Detailed routing: the clock trunks by themselves on met3 and met4 (flow/trunk_route.tcl, 8 threads), the
-# block around them at twelve threads (flow/detail_route.tcl), then three rounds of antenna repair, each
-# in a session of its own (flow/route_antennas.tcl); a round without a violation changes nothing
+# block around them at twelve threads (flow/detail_route.tcl), then three rounds of antenna repair
+# (flow/route_antennas.tcl). A round that finds a violation writes 5_2_route_repaired.odb, and the two
+# route steps run again on it: the trunk nets that lost their wires by themselves, then the rest.
 DETAIL_ROUTE_CORES ?= 12
 ANTENNA_ROUNDS = 1 2 3
 flow-detail-route:
@@ -146,6 +147,14 @@ flow-detail-route:
 	for round in $(ANTENNA_ROUNDS); do \
 		ANTENNA_ROUND=$$round $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run \
 			RUN_SCRIPT=$(CURDIR)/flow/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas_$$round || exit 1; \
+		test -f $(ROUTE_RESULTS)/5_2_route_repaired.odb || continue; \
+		TRUNK_ROUTE_INPUT=5_2_route_repaired.odb TRUNK_ROUTE_OUTPUT=5_2_trunks_antennas_$$round.odb \
+			$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl \
+			RUN_LOG_NAME_STEM=5_2_trunks_antennas_$$round || exit 1; \
+		DETAIL_ROUTE_INPUT=5_2_route_repaired.odb DETAIL_ROUTE_TRUNKS=5_2_trunks_antennas_$$round.odb \
+			DETAIL_ROUTE_DRC=5_2_route_antennas_$${round}_drc.rpt $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) \
+			run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_antennas_$${round}_route \
+			|| exit 1; \
 	done
 	$(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -1,16 +1,21 @@
-# Antenna repair after the detailed route, one round in each session, a flow step run three times
-# (ANTENNA_ROUNDS in flow/flow.mk, as many as MAX_REPAIR_ANTENNAS_ITER_DRT gives the ECO rounds)
+# Antenna repair after the detailed route, one round of three (ANTENNA_ROUNDS in flow/flow.mk, as many as
+# MAX_REPAIR_ANTENNAS_ITER_DRT gives the ECO rounds), a flow step
 #
-# A round with no antenna violation leaves 5_2_route.odb as it is. Otherwise the trunk wires are held as
-# fixed wires (flow/trunk_wires.tcl), the repair places its diodes, a held trunk net that gets a diode is
-# released without its wire, and the detailed router routes what the repair changed. The router's first
-# call in the session comes after the release, since it keeps a net that it first read as fixed for fixed
-# in later calls (flow/detail_route.tcl).
+# A round with no antenna violation writes nothing, and 5_2_route.odb stays as it is. Otherwise the repair
+# places its diodes and the repaired database is written as 5_2_route_repaired.odb, with no wire on the
+# trunk nets that got a diode or whose cells moved. The round goes on in two sessions of their own, as the
+# detailed route did: flow/trunk_route.tcl routes those trunk nets by themselves on met3 and met4 around the
+# other trunk wires, and flow/detail_route.tcl holds all trunk wires and routes the nets that the repair
+# changed, writing 5_2_route.odb. In a trial where the router routed the repaired trunk nets among the
+# others with met1 to met4, the six trunk nets that the first round gave diodes held 90 of the trunk
+# report's 93 exceptions.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common.tcl
 
 set round $::env(ANTENNA_ROUND)
+set repaired $::env(RESULTS_DIR)/5_2_route_repaired.odb
+file delete $repaired
 load_design 5_2_route.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/detail_route_settings.tcl
 set_propagated_clock [all_clocks]
@@ -22,36 +27,24 @@ if {![check_antennas -report_file $report]} {
 }
 
 source $::env(FLOW_DIR)/trunk_wires.tcl
-set held {}
-set held_pins [dict create]
+set pins [dict create]
 foreach net [trunk_nets] {
-  if {[$net getWire] != "NULL"} {
-    lappend held $net
-    dict set held_pins [$net getName] [net_pin_places $net]
-  }
+  dict set pins [$net getName] [net_pin_places $net]
 }
-set_wire_type $held FIXED
 
 repair_antennas
 
 # The repair may have removed the wire of a net that it gave a diode already
-set kept {}
-foreach net $held {
-  if {[net_pin_places $net] eq [dict get $held_pins [$net getName]]} {
-    lappend kept $net
+set changed 0
+foreach net [trunk_nets] {
+  if {[dict exists $pins [$net getName]] && [net_pin_places $net] eq [dict get $pins [$net getName]]} {
     continue
   }
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "route_antennas: trunk net [$net getName] changed by the antenna repair, routed again"
+  puts "route_antennas: trunk net [$net getName] changed by the antenna repair, to be routed again"
+  incr changed
 }
-set held $kept
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_antennas_${round}_drc.rpt -droute_end_iter 64 -verbose 1
-puts "route_antennas: round $round, [set_wire_type $held ROUTED] held trunk wires released"
-check_antennas -report_file $report
-if {![design_is_routed -verbose]} {
-  utl::error FLW 897 "route_antennas: the design has unrouted nets"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+puts "route_antennas: round $round, $changed trunk nets changed by the repair"
+orfs_write_db $repaired

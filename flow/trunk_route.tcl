@@ -13,15 +13,30 @@
 # the other nets: routed here on met3 at double width and spacing, the via stacks of two such pins cannot
 # stand that close, and a trial with them still had 243 router markers on met3 after 31 iterations.
 #
-# The database written, 5_2_trunks.odb, is not a layout of the block: it holds only the trunk wires.
+# The same step serves each antenna round after the detailed route (flow/route_antennas.tcl): there the
+# input is the repaired database, in which the trunk nets that got a diode have lost their wires; the
+# trunk wires still in place are held as fixed wires, and only the trunk nets without a wire are routed.
+# TRUNK_ROUTE_INPUT and TRUNK_ROUTE_OUTPUT name the databases (5_1_grt.odb and 5_2_trunks.odb unless set).
+# The database written is not a layout of the block: it holds only the trunk wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/trunk_wires.tcl
 
-set trunk_local_span 8.0
+proc env_or {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set input [env_or TRUNK_ROUTE_INPUT 5_1_grt.odb]
+set output [env_or TRUNK_ROUTE_OUTPUT 5_2_trunks.odb]
+set drc_report $::env(REPORTS_DIR)/[file rootname $output]_drc.rpt
+file delete $drc_report
 
-read_db $::env(RESULTS_DIR)/5_1_grt.odb
+# A local net's route is then no longer than the 5 um that the trunk report takes for pin access
+# (scripts/report_clock_trunks.tcl). With 8 um, three two-pin nets of 6.5 to 7.6 um had a met1 or met2
+# segment of over 5 um in a trial route.
+set trunk_local_span 5.0
+
+read_db $::env(RESULTS_DIR)/$input
 source $::env(FLOW_DIR)/place_settings.tcl
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -31,30 +46,52 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
-# Keep the supply nets and the trunks routed here
-set kept [long_trunk_nets $trunk_local_span]
-set local_count [expr {[llength [trunk_nets]] - [llength $kept]}]
-if {![llength $kept]} {
-  utl::error FLW 895 "trunk_route: no trunk net to route"
+# Keep the supply nets, the trunk wires in place, and the trunk nets to route here: those without a wire
+# that are not local
+set trunks [trunk_nets]
+set long_names [dict create]
+foreach net [long_trunk_nets $trunk_local_span] {
+  dict set long_names [$net getName] 1
 }
-set kept_names [dict create]
-foreach net $kept {
-  dict set kept_names [$net getName] 1
+set held {}
+set routed {}
+set local_count 0
+foreach net $trunks {
+  if {[$net getWire] != "NULL"} {
+    lappend held $net
+  } elseif {[dict exists $long_names [$net getName]]} {
+    lappend routed $net
+  } else {
+    odb::dbNet_destroy $net
+    incr local_count
+  }
+}
+set trunk_names [dict create]
+foreach net [concat $held $routed] {
+  dict set trunk_names [$net getName] 1
 }
 set removed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $kept_names [$net getName]]} {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} {
     continue
   }
   odb::dbNet_destroy $net
   incr removed
 }
-puts "trunk_route: [llength $kept] trunk nets routed here, $local_count local trunk nets left to the detailed\
-  route, $removed other signal nets removed"
+puts "trunk_route: $input, [llength $routed] trunk nets routed here, [llength $held] trunk wires held,\
+  $local_count local trunk nets without a wire left to the detailed route, $removed other signal nets removed"
+if {![llength $routed]} {
+  if {![llength $held]} {
+    utl::error FLW 895 "trunk_route: $input has no trunk net"
+  }
+  puts "trunk_route: no trunk net to route, $output holds the trunk wires of $input"
+  write_db $::env(RESULTS_DIR)/$output
+  exit
+}
 
 source $::env(FLOW_DIR)/detail_route_settings.tcl
+set_wire_type $held FIXED
 set_routing_layers -signal met3-met4 -clock met3-met4
-set drc_report $::env(REPORTS_DIR)/5_2_trunks_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 
 # A marker left here would be held into the block as a fault that no later route can repair
@@ -67,8 +104,9 @@ close $channel
 if {$markers} {
   utl::error FLW 895 "trunk_route: $markers router markers left on the trunks, see $drc_report"
 }
-set unrouted [lmap net $kept {expr {[$net getWire] == "NULL" ? [$net getName] : [continue]}}]
+set unrouted [lmap net $routed {expr {[$net getWire] == "NULL" ? [$net getName] : [continue]}}]
 if {[llength $unrouted]} {
   utl::error FLW 895 "trunk_route: [llength $unrouted] trunk nets without a wire, first [lindex $unrouted 0]"
 }
-write_db $::env(RESULTS_DIR)/5_2_trunks.odb
+set_wire_type $held ROUTED
+write_db $::env(RESULTS_DIR)/$output
