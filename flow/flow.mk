@@ -135,11 +135,13 @@ flow-grt:
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_antennas
 
 # Detailed routing: the clock trunks by themselves on met3 and met4 (flow/trunk_route.tcl, 8 threads), the
-# block around them at twelve threads (flow/detail_route.tcl), then three rounds of antenna repair
+# block around them at twelve threads (flow/detail_route.tcl), then up to five rounds of antenna repair
 # (flow/route_antennas.tcl). A round that finds a violation writes 5_2_route_repaired.odb, and the two
-# route steps run again on it: the trunk nets that lost their wires by themselves, then the rest.
+# route steps run again on it: the trunk nets that lost their wires by themselves, then the rest. A trunk
+# net routed again by itself may break the rule at another of its pins: on the global-route database of
+# Release 1.6 one trunk net got a diode in each of rounds 1 to 4, and round 5 found no violation.
 DETAIL_ROUTE_CORES ?= 12
-ANTENNA_ROUNDS = 1 2 3
+ANTENNA_ROUNDS = 1 2 3 4 5
 flow-detail-route:
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks
 	$(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl \

@@ -1,5 +1,5 @@
-# Antenna repair after the detailed route, one round of three (ANTENNA_ROUNDS in flow/flow.mk, as many as
-# MAX_REPAIR_ANTENNAS_ITER_DRT gives the ECO rounds), a flow step
+# Antenna repair after the detailed route, one round of up to five (ANTENNA_ROUNDS in flow/flow.mk), a
+# flow step
 #
 # A round with no antenna violation writes nothing, and 5_2_route.odb stays as it is. Otherwise the repair
 # places its diodes and the repaired database is written as 5_2_route_repaired.odb, with no wire on the
