@@ -37,6 +37,11 @@ each, and fails unless each check gives the expected result (see `Tests`_). It a
 ``flow/clock_inverters.tcl``, which fails the tree step if any clock sink sees an odd count of inverters
 after the buffers are swapped for inverter pairs (``tests/checks/check_inverters.tcl``).
 
+The trunk route of the detailed-route step (``flow/trunk_route.tcl``) stops the flow when the router leaves
+a marker on the trunks or a trunk net without a wire, since those wires are then held into the block. It
+was seen to fail on a copy of the global-route database with met3 and met4 blocked around one trunk driver
+(``scripts/trunk_route_bad_input.tcl``; ``runs/route/trunk_route.rst``).
+
 ``make layout-checks`` runs the four checks and the floorplan check (``scripts/check_floorplan.tcl``,
 described in ``runs/place/compare.rst``) on the final layout of ``bands_final``, the clock tree check
 with the flow's extracted parasitics (``6_final.spef``).

@@ -4,9 +4,9 @@
 # (flow/trunk_wires.tcl): the detailed router routes no part of them again and routes every other net,
 # the local trunk nets among them, around them. Once routed, the trunk wires are written again as routed
 # wires, so that later steps may route them again where their pins change. The antenna repair follows in
-# sessions of their own (flow/route_antennas.tcl): the router keeps a net that it first read as fixed for
-# fixed in later calls of the same session, and in a trial that released a repaired trunk net within the
-# session, the net was left without a wire.
+# sessions of their own (flow/route_antennas.tcl): in a trial that released repaired trunk nets within the
+# session, the router's next call left them without a wire, as if it kept a net that it first read as
+# fixed for fixed in later calls of the session.
 #
 # Each antenna round runs this step again on its repaired database (DETAIL_ROUTE_INPUT, with the trunk
 # wires of DETAIL_ROUTE_TRUNKS and the router's report DETAIL_ROUTE_DRC); it writes 5_2_route.odb.

@@ -297,5 +297,8 @@ in the first iteration, 39 for most of the later ones, shorts between held trunk
 nets). The antenna repair that follows then found 49 violations, inserted 65 diodes, and the script
 crashed (signal 11 in ``dbWire::destroy``) on a held trunk net whose wire the repair had already removed.
 Commit 343ae5d guards that case in ``flow/eco.tcl`` and the script; the trial was started again at 8
-threads, and its result is not recorded here. The trunk report of the routed trunks has therefore not been
-taken on a whole layout.
+threads. Its route ended with 0 markers, three antenna rounds followed (49, 7 and 1 violations), and the
+trunk report on its result gave 178 exceptions and 3 trunk nets without a wire: the two trunk nets that the
+first repair gave diodes, which the router's next call in the same session did not route, and
+``net31154``. Routing the trunks by themselves on met3 and met4 only, the step that the flow took from it,
+is in ``trunk_route.rst``.
