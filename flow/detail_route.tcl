@@ -9,7 +9,9 @@
 # fixed for fixed in later calls of the session.
 #
 # Each antenna round runs this step again on its repaired database (DETAIL_ROUTE_INPUT, with the trunk
-# wires of DETAIL_ROUTE_TRUNKS and the router's report DETAIL_ROUTE_DRC); it writes 5_2_route.odb.
+# wires of DETAIL_ROUTE_TRUNKS and the router's report DETAIL_ROUTE_DRC), and so does each ECO round whose
+# trunk nets changed (flow/eco_trunks.tcl, with DETAIL_ROUTE_SDC and DETAIL_ROUTE_OUTPUT 5_route.sdc and
+# 5_route.odb). Unless set, the step reads 5_1_grt.sdc and writes 5_2_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common.tcl
@@ -20,8 +22,10 @@ proc env_or {name default} {
 set input [env_or DETAIL_ROUTE_INPUT 5_1_grt.odb]
 set trunk_file [env_or DETAIL_ROUTE_TRUNKS 5_2_trunks.odb]
 set drc_report $::env(REPORTS_DIR)/[env_or DETAIL_ROUTE_DRC 5_route_drc.rpt]
+set sdc [env_or DETAIL_ROUTE_SDC 5_1_grt.sdc]
+set output [env_or DETAIL_ROUTE_OUTPUT 5_2_route.odb]
 
-load_design $input 5_1_grt.sdc
+load_design $input $sdc
 if {![grt::have_routes]} {
   utl::error FLW 896 "detail_route: $input holds no global route"
 }
@@ -38,4 +42,4 @@ puts "detail_route: [set_wire_type $held ROUTED] held trunk wires released"
 if {![design_is_routed -verbose]} {
   utl::error FLW 896 "detail_route: the design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$output

@@ -1,4 +1,4 @@
-# Route again, in a session of their own, the clock trunk nets that the ECO round changed
+# Route again the clock trunk nets that the ECO round changed, a flow step after each round
 #
 # The ECO stage's antenna rounds lift the trunks' non-default rule around each repair (GRT-0183 otherwise,
 # flow/common.tcl with_nets_released). On bands_final the detailed route that followed in the same session
@@ -8,9 +8,14 @@
 # and the trunk report on bands_final rose from 243 to 721 segments off met3 and met4. The global router
 # keeps clock nets on met3 and met4 (flow/fastroute.tcl).
 #
-# Only the trunk nets whose wires the round changed are routed again; the others are held as fixed wires
-# meanwhile (flow/trunk_wires.tcl). Routing all of them again, among the other nets already routed, took
-# the unchanged ones in round 1 of the release run at commit e6478ff from 24 exceptions to 42.
+# Only the trunk nets whose wires or pins the round changed are routed again. This session takes their
+# wires off, routes them again globally, and writes 5_route_trunks_input.odb; it writes nothing when no
+# trunk net changed. flow/trunk_route.tcl and flow/detail_route.tcl then route them as the detailed route
+# did: the changed trunk nets by themselves on met3 and met4 around the other trunk wires, then the block
+# with every trunk wire held, writing 5_route.odb. In round 1 of the release run at commit 5352b0a, one
+# trunk net lost its wire in the round's antenna repair; routed again among the other nets with met1 to
+# met4, as this step did then, it had two met1 segments that the trunk report counts as exceptions, and
+# routed by itself on met3 and met4 in a trial on the same database, none.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common.tcl
@@ -28,8 +33,8 @@ if {![llength $trunks]} {
   utl::error FLW 883 "eco_trunks: no net with a non-default rule"
 }
 
-# The trunk nets whose wires the round changed (those it routed, since it held the others), found against
-# the database the round started from
+# The trunk nets whose wires or pins the round changed (it held the others), found against the database
+# the round started from
 set before_file $::env(RESULTS_DIR)/5_route_before_eco.odb
 if {![file isfile $before_file]} {
   utl::error FLW 887 "eco_trunks: $before_file is missing"
@@ -38,19 +43,21 @@ set before_db [odb::dbDatabase_create]
 odb::read_db $before_db $before_file
 set before_block [[$before_db getChip] getBlock]
 set reroute {}
-set held {}
 foreach net $trunks {
   set old_net [$before_block findNet [$net getName]]
-  if {$old_net == "NULL" || [wire_shapes $net] ne [wire_shapes $old_net]} {
+  if {$old_net == "NULL" || [wire_shapes $net] ne [wire_shapes $old_net]
+      || [net_pin_places $net] ne [net_pin_places $old_net]} {
     lappend reroute $net
-  } else {
-    lappend held $net
   }
 }
 odb::dbDatabase_destroy $before_db
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_trunks_antennas.log
+if {![llength $reroute]} {
+  puts "eco_trunks: 0 of [llength $trunks] trunk nets changed by the round, 5_route.odb unchanged"
+  exit
+}
 
-# Those nets are routed again with their rule; the others are held as fixed wires meanwhile
-set_wire_type $held FIXED
+# Their wires are taken off and they are routed again globally with their rule
 global_route -start_incremental
 foreach net $reroute {
   if {[$net getWire] != "NULL"} {
@@ -59,12 +66,5 @@ foreach net $reroute {
 }
 global_route -end_incremental -allow_congestion
 puts "eco_trunks: [llength $reroute] of [llength $trunks] trunk nets changed by the round and routed again globally\
-  with their rule, [llength $held] held"
-
-source $::env(FLOW_DIR)/detail_route_settings.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_trunks_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_trunks_antennas.log
-puts "eco_trunks: [set_wire_type $held ROUTED] held trunk wires released"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  with their rule: [join [lmap net $reroute {$net getName}] {, }]"
+orfs_write_db $::env(RESULTS_DIR)/5_route_trunks_input.odb

@@ -162,8 +162,9 @@ flow-detail-route:
 
 # Repair round on the routed database with extracted parasitics, and a route of what it changed
 # (flow/eco.tcl); it writes 5_route.odb again and keeps its input as 5_route_before_eco.odb. It holds the
-# clock trunk wires as fixed wires while it routes; the trunk nets it changed are then routed again in a
-# session of their own (flow/eco_trunks.tcl).
+# clock trunk wires as fixed wires while it routes; the trunk nets it changed are then routed again
+# (flow/eco_trunks.tcl), by themselves on met3 and met4 (flow/trunk_route.tcl), and the block around all
+# trunk wires (flow/detail_route.tcl).
 .PHONY: flow-eco
 # Four rounds: each repairs what the routes of the round before left. On the layout of commit f079c11 the
 # flow's extraction after round 1 read -0.46 ns of setup at ss, and -0.04 ns after round 2. A round that
@@ -175,11 +176,20 @@ ECO_ROUNDS = 1 2 3 4 5
 export ECO_CLOCK_SPLIT_ROUNDS = 5
 flow-eco:
 	for round in $(ECO_ROUNDS); do \
+		rm -f $(ROUTE_RESULTS)/5_route_trunks_input.odb; \
 		$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round && \
 		ECO_ROUND=$$round $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 			RUN_LOG_NAME_STEM=5_4_eco_$$round && \
-		$(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_trunks.tcl \
-			RUN_LOG_NAME_STEM=5_5_trunks_$$round || exit 1; \
+		$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trunks.tcl RUN_LOG_NAME_STEM=5_5_trunks_$$round || exit 1; \
+		test -f $(ROUTE_RESULTS)/5_route_trunks_input.odb || continue; \
+		TRUNK_ROUTE_INPUT=5_route_trunks_input.odb TRUNK_ROUTE_OUTPUT=5_5_trunks_$$round.odb \
+			$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl \
+			RUN_LOG_NAME_STEM=5_5_trunks_$${round}_alone || exit 1; \
+		DETAIL_ROUTE_INPUT=5_route_trunks_input.odb DETAIL_ROUTE_TRUNKS=5_5_trunks_$$round.odb \
+			DETAIL_ROUTE_SDC=5_route.sdc DETAIL_ROUTE_OUTPUT=5_route.odb \
+			DETAIL_ROUTE_DRC=5_5_trunks_$${round}_drc.rpt $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) \
+			run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_5_trunks_$${round}_route \
+			|| exit 1; \
 	done
 
 flow-finish:
