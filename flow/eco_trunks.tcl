@@ -13,9 +13,9 @@
 # trunk net changed. flow/trunk_route.tcl and flow/detail_route.tcl then route them as the detailed route
 # did: the changed trunk nets by themselves on met3 and met4 around the other trunk wires, then the block
 # with every trunk wire held, writing 5_route.odb. In round 1 of the release run at commit 5352b0a, one
-# trunk net lost its wire in the round's antenna repair; routed again among the other nets with met1 to
-# met4, as this step did then, it had two met1 segments that the trunk report counts as exceptions, and
-# routed by itself on met3 and met4 in a trial on the same database, none.
+# trunk net lost its wire while the round routed and repaired antennas; routed again among the other nets
+# with met1 to met4, as this step did then, it had two met1 segments that the trunk report counts as
+# exceptions, and routed by itself on met3 and met4 in a trial on the same database, none.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common.tcl

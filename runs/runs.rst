@@ -535,3 +535,26 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - 0 router markers after 23 iterations
      - -
      - ``route/trunk_reroute_trials.rst``: crashed in the antenna repair after the route; no trunk report
+   * - ``bands_final`` after the global route of Releases 1.5 and 1.6, trunks routed by themselves on met3
+       and met4, trials at f3de510, 4a51b57 and 5352b0a
+     - detailed route and antenna rounds
+     - -
+     - -
+     - -
+     - -
+     - 0 router markers after each route
+     - -
+     - ``route/trunk_route.rst``: trunk report 93 exceptions at f3de510, 0 at 4a51b57 with one antenna
+       violation left, 0 with none after a fourth round (5352b0a makes five)
+   * - ``bands_final`` (5352b0a), run I: one ``make signoff`` from an empty ``build/`` of a fresh clone,
+       with the trunks routed by themselves on met3 and met4
+     - final, sign-off
+     - +0.005 (sign-off, ss)
+     - 0.000
+     - +0.090 (sign-off, ff)
+     - 0 (global route)
+     - 0 router markers in the flow; sign-off: 63 met3 spacing faults (routing), 44 m3.2 (DRC); 0 antenna
+       nets
+     - 515,204
+     - ``signoff.rst``: SIGNOFF FAIL (routing, drc; 27 checks pass), 2 h 27 min; trunk report 0 exceptions
+       after the detailed route, 2 at the end (one net routed again in ECO round 1); not a release

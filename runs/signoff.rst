@@ -1,5 +1,5 @@
-Sign-off of Releases 1.6, 1.5, 1.4, 1.3, and Release 1.2 and its fifth ECO round
-==================================================================================
+Sign-off of Releases 1.6, 1.5, 1.4, 1.3, Release 1.2 and its fifth ECO round, and run I
+========================================================================================
 
 Runs
 ----
@@ -34,9 +34,74 @@ Five runs of the same flow, each in a fresh clone with an empty ``build/`` (a li
   run of Release 1.6, with the trunk wires held through the ECO rounds (`Run H: one command at b83bd2d`_
   below).
 
+- **I**, ``make signoff`` at commit 5352b0a in one command, started 04:39 UTC three nights later, with
+  the clock trunks routed by themselves on met3 and met4 (`Run I: one command at 5352b0a`_ below). Two
+  earlier starts of the same run, at commits f3de510 and 4a51b57, were stopped in placement and in the
+  detailed route when trials showed the changes of the next commit.
+
 ``runs/signoff.csv`` holds the recorded figures of run H; runs C, D, E and F recorded the same figures as
 each other. The reports themselves are in ``build/signoff/baq_rc`` and are not committed; what follows is
 copied from their summaries.
+
+Run I: one command at 5352b0a
+-----------------------------
+
+Commit 5352b0a routes the clock trunks by themselves on met3 and met4 ahead of the detailed route, holds
+them while the block is routed around them, and repairs antennas in up to five rounds of sessions of their
+own (``route/trunk_route.rst``); every stage before the detailed route is that of runs G and H (the same
+``5_1_grt.odb`` by instance locations and guides). ``make signoff`` at commit 5352b0a, in one command on a
+fresh clone (``/var/cache/rel_i/baq_rc``) with an empty ``build/``, from 04:39:49 to 07:07:18 UTC (2 h 27
+min), at the flow's thread counts, beside trials at 2 to 4 threads and a CI run. Its sign-off verdict::
+
+    SIGNOFF FAIL baq_rc (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, rebuilt,
+      levels, faults, record
+
+The two failures have one cause::
+
+    FAIL  routing      5 of 6 items passed, 545 s
+            fail rules/Metal_Spacing/met3: 63 in .../routing/violations.txt: _00093_ and
+              clknet_5_12_0_clk_core_regs at 869.630 1108.467 um, ...
+    FAIL  drc          3 of 4 items passed, 1764 s
+            fail rule/m3.2: 44 of 'm3.2 : min. m3 spacing : 0.3um' at (2135.09, 2173.89) in baq_rc, ...
+
+All 44 DRC markers lie within 3 um of one of the 63 routing markers, and every routing marker is between a
+trunk net and another net on met3: 60 on five of the seven trunk nets that the first antenna round routed
+again by themselves (``clknet_5_27_0``, ``5_6_0``, ``5_17_0``, ``5_12_0`` and ``5_11_0`` of ``clk_core_regs``;
+15, 13, 13, 10 and 9), 2 on ``clknet_3_3_0_clk_core_regs`` and 1 on ``clknet_5_3_0_clk_core_regs``. In the
+case read in full, a met3 wire of ``clknet_5_12_0_clk_core_regs`` has its upper edge at y = 1,108.36 um and the met3 pad of
+a ``M2M3_PR`` via of ``_00093_`` starts 0.215 um above it, under the 0.30 um of the LEF. The detailed router
+ended each route of the flow with 0 markers, and ``drt::check_drc`` on the flow's ``5_2_route.odb``, on the
+database after ECO round 2 and on ``6_final.odb`` finds no marker between two nets (689 to 695 markers, each
+on a single net, most of them trunk nets), and none on ``6_final.odb`` with the trunks' rule taken off either:
+the router's own check does not see these faults, while sign-off's check of its DEF copy and the DRC deck on
+the GDS do. Why has not been found. Run I is therefore not a release; Release 1.6 stays the release.
+
+Worst slack in ns from sign-off's ``slack`` items (all 48 pass):
+
+==============  ===============  ===============  ===============
+mode, check     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+==============  ===============  ===============  ===============
+func setup      +0.005           +2.779           +3.847
+func hold       +0.368           +0.195           +0.090
+shift setup     +17.70           +18.72           +19.07
+==============  ===============  ===============  ===============
+
+Other figures of run I: IR drop VDD 0.749 mV, VSS 0.699 mV; power 135.94 mW; wire length 3,396,580 um;
+antenna 1 of 1 item passed, LVS 11 of 11. The own checks: the clock tree check passes (``clk_core`` at ss
+2.649 to 3.112 ns, skew 0.463 ns; at ff 1.138 to 1.279 ns, skew 0.141 ns; ``hclk`` at ss 0.787 to 0.840
+ns, at ff 0.324 to 0.351 ns), and the trunk report on ``6_final.odb`` gives 2 exceptions, against 233 on
+Release 1.6::
+
+    report_clock_trunks: 405 trunk nets, 4021 trunk segments, 428 pin access segments and 3677 vias (not
+      counted as trunk segments), 2 exceptions, 0 unrouted nets
+    report_clock_trunks: exception net31073 met1 (1333.70 586.94)-(1335.45 587.08): on met1
+    report_clock_trunks: exception net31073 met1 (1335.31 586.94)-(1337.90 587.08): on met1
+
+The report gave 0 exceptions on the database after the detailed route and its five antenna rounds; the 2 come
+from ECO round 1, in which ``net31073`` lost its wire while the round routed and repaired antennas, and whose
+trunk step routed it again among the other nets with met1 to met4 (``route/trunk_route.rst``). ``make
+signoff`` exited with status 2. The picture of run I is ``route/trunk_route_run_i.png``; ``runs/signoff.csv``
+and the README's picture stay those of run H.
 
 Run H: one command at b83bd2d
 -----------------------------

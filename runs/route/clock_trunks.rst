@@ -1,5 +1,17 @@
-Clock-trunk report of Release 1.6, and of Release 1.5
-=====================================================
+Clock-trunk report of run I, Release 1.6 and Release 1.5
+========================================================
+
+Run I (``make signoff`` at commit 5352b0a, not a release: sign-off fails on met3 spacing,
+``../signoff.rst``), with the trunks routed by themselves on met3 and met4 (``trunk_route.rst``), on
+``bands_final/6_final.odb``::
+
+    report_clock_trunks: 405 trunk nets, 4021 trunk segments, 428 pin access segments and 3677 vias (not
+      counted as trunk segments), 2 exceptions, 0 unrouted nets
+    report_clock_trunks: exception net31073 met1 (1333.70 586.94)-(1335.45 587.08): on met1
+    report_clock_trunks: exception net31073 met1 (1335.31 586.94)-(1337.90 587.08): on met1
+
+After its detailed route and antenna rounds the same report gave 0 exceptions (4,028 trunk segments, 426
+pin access segments, 3,679 vias); ECO round 1 routed ``net31073`` again with met1 to met4.
 
 Release 1.6 (run H, ``make signoff`` at commit b83bd2d): ``scripts/report_clock_trunks.tcl`` in ``make
 own-checks`` on ``bands_final/6_final.odb``::

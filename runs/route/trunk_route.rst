@@ -107,3 +107,50 @@ The guard of step 1
     Error: trunk_route.tcl, 106 FLW-0895
 
 The same test with the step of commit f3de510 (local span 8 um) stopped with 8 markers.
+
+The release run at commit 5352b0a (run I)
+-----------------------------------------
+
+``make signoff`` at commit 5352b0a from an empty ``build/`` (``../signoff.rst``, run I) repeated the last
+two trials: the same 100 trunk nets in step 1, the same iterations and marker counts in step 2 and in
+rounds 1 to 3, round 4 clearing the last antenna violation and round 5 finding none. The trunk report on
+the database after the detailed route (``5_route_before_eco.odb`` of ECO round 1)::
+
+    report_clock_trunks: 405 trunk nets, 4028 trunk segments, 426 pin access segments and 3679 vias (not
+      counted as trunk segments), 0 exceptions, 0 unrouted nets
+    report_clock_trunks: PASS every trunk segment on met3 or met4 at double width and spacing
+
+ECO round 1 held the 405 trunk wires while it routed and repaired antennas, and released 404 after: the
+wire of ``net31073`` (a two-pin trunk net of 9.6 um) was gone, in one of the three antenna repairs of the
+round or their routes (which one was not read), and the trunk step after the round (``flow/eco_trunks.tcl`` of that
+commit) routed it again among the other nets with met1 to met4: 2 met1 exceptions, the 2 of the final
+report. Rounds 2 to 5 changed no trunk net.
+
+Sign-off failed on the layout: its routing check found 63 met3 spacing faults between trunk nets and
+other nets, 60 of them on five of the seven trunk nets that antenna round 1 routed again by themselves,
+and the DRC deck 44 m3.2 faults at the same places (``../signoff.rst``). The router's own check on the
+flow's databases does not show them. Until that is understood, routing a trunk net by itself next to nets
+that are already routed, and holding it while the router repairs what it meets, is not safe: the antenna
+rounds do exactly that, and so does the ECO trunk step of commit 24a0ffa below.
+
+The ECO trunk step routed like the detailed route (commit 24a0ffa, after run I)
+-------------------------------------------------------------------------------
+
+Commit 24a0ffa makes ``flow/eco_trunks.tcl`` only find the trunk nets whose wires or pins the round
+changed, take their wires off and route them again globally; ``flow/trunk_route.tcl`` then routes them by
+themselves around the other trunk wires and ``flow/detail_route.tcl`` routes the block with every trunk
+wire held. Trial, on a copy of run I's database after ECO round 2 as ``5_route_before_eco.odb`` and the
+same database with the wire of ``net31073`` taken off as ``5_route.odb``, the three steps as
+``flow/flow.mk`` runs them, at 3 threads::
+
+    eco_trunks: 1 of 405 trunk nets changed by the round and routed again globally with their rule: net31073
+    trunk_route: 5_route_trunks_input.odb, 1 trunk nets routed here, 404 trunk wires held, 0 local trunk
+      nets without a wire left to the detailed route, 62762 other signal nets removed
+    [INFO DRT-0199]   Number of violations = 0.
+    detail_route: 5_route_trunks_input.odb, 405 of 405 trunk wires copied from 5_5_trunks_9.odb and held
+    [INFO DRT-0199]   Number of violations = 0.
+
+The trunk report on the result: 0 exceptions (4,026 trunk segments, 426 pin access segments, 3,679 vias,
+0 unrouted nets), and ``check_antennas`` finds no violation. Sign-off was not run on it, so whether its
+routing check finds the faults of run I there as well is not known. Commit 24a0ffa has not been through
+``make signoff``.
