@@ -3,7 +3,8 @@
 # The trunk wires of 5_2_trunks.odb are copied into the global-route database as fixed wires
 # (flow/trunk_wires.tcl): the detailed router routes no part of them again and routes every other net,
 # the local trunk nets among them, around them. Once routed, the trunk wires are written again as routed
-# wires, so that later steps may route them again where their pins change. The antenna repair follows in
+# wires, so that later steps may route them again where their pins change. While held, they carry width
+# patches (flow/trunk_wires.tcl), since the router reads a path of a wire at its layer's width. The antenna repair follows in
 # sessions of their own (flow/route_antennas.tcl): in a trial that released repaired trunk nets within the
 # session, the router's next call left them without a wire, as if it kept a net that it first read as
 # fixed for fixed in later calls of the session.
@@ -34,10 +35,12 @@ set_propagated_clock [all_clocks]
 
 source $::env(FLOW_DIR)/trunk_wires.tcl
 set held [hold_trunks_from $::env(RESULTS_DIR)/$trunk_file]
-puts "detail_route: $input, [llength $held] of [llength [trunk_nets]] trunk wires copied from $trunk_file and held"
+puts "detail_route: $input, [llength $held] of [llength [trunk_nets]] trunk wires copied from $trunk_file and held,\
+  [add_width_patches $held] width patches added"
 
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-puts "detail_route: [set_wire_type $held ROUTED] held trunk wires released"
+puts "detail_route: [remove_width_patches $held] width patches removed,\
+  [set_wire_type $held ROUTED] held trunk wires released"
 
 if {![design_is_routed -verbose]} {
   utl::error FLW 896 "detail_route: the design has unrouted nets"

@@ -518,13 +518,22 @@ proc release_changed_trunks {} {
   set held_trunks $kept
 }
 
+# The held trunk wires carry width patches while the router runs (trunk_wires.tcl), and none while the
+# antennas are checked and repaired, where a patch would count as metal area a second time
+proc route_around_trunks {} {
+  global held_trunks route_args
+  set added [add_width_patches $held_trunks]
+  detailed_route {*}$route_args
+  puts "eco: $added width patches added, [remove_width_patches $held_trunks] removed"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+route_around_trunks
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   release_changed_trunks
-  detailed_route {*}$route_args
+  route_around_trunks
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

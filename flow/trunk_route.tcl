@@ -91,6 +91,7 @@ if {![llength $routed]} {
 
 source $::env(FLOW_DIR)/detail_route_settings.tcl
 set_wire_type $held FIXED
+puts "trunk_route: [add_width_patches $held] width patches on the held trunk wires"
 set_routing_layers -signal met3-met4 -clock met3-met4
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 
@@ -108,5 +109,6 @@ set unrouted [lmap net $routed {expr {[$net getWire] == "NULL" ? [$net getName] 
 if {[llength $unrouted]} {
   utl::error FLW 895 "trunk_route: [llength $unrouted] trunk nets without a wire, first [lindex $unrouted 0]"
 }
+remove_width_patches $held
 set_wire_type $held ROUTED
 write_db $::env(RESULTS_DIR)/$output

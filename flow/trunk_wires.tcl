@@ -330,3 +330,102 @@ proc hold_trunks_from {file} {
   odb::dbDatabase_destroy $other_db
   return $held
 }
+
+# The detailed router reads each path of a wire in the database at its layer's width: it passes over the
+# non-default rule that the path carries, so a trunk segment of 0.60 um on met3 that it did not draw in the
+# same session counts as 0.30 um wide, centred on the same line. A neighbour can then stand 0.15 um closer
+# than the spacing rule allows without a marker: in run I (commit 5352b0a) sign-off's routing check found
+# 63 met3 spacing faults between trunk wires routed in one session and nets routed in another, and the
+# router's own check, on the same database, none. A patch rectangle the router reads at its full size.
+# So each held trunk wire gets, for the time of a detailed route, a patch over each segment wider than its
+# layer's width (add_width_patches), and loses them again before the wire is released
+# (remove_width_patches): the database written holds the same shapes as without them.
+
+# Return the shapes of a net's wire that are wider than their layer's width, as layer name and box
+proc wide_segments {net} {
+  set tech [ord::get_db_tech]
+  set wide {}
+  foreach shape [wire_shapes $net] {
+    lassign $shape x0 y0 x1 y1 name
+    set layer [$tech findLayer $name]
+    if {$layer == "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    if {min($x1 - $x0, $y1 - $y0) > [$layer getWidth]} {
+      lappend wide [list $name $x0 $y0 $x1 $y1]
+    }
+  }
+  return $wide
+}
+
+# Give each net's wire a patch over each segment wider than its layer's width, each in a path of its own
+# with one point at the segment's lower left corner, of the type of the wire's first path; return the
+# number of patches. The shapes before are kept for remove_width_patches.
+proc add_width_patches {nets} {
+  global width_patches
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach net $nets {
+    set type [wire_type $net]
+    if {$type == "NULL"} {
+      continue
+    }
+    set wide [wide_segments $net]
+    set steps [wire_steps [$net getWire]]
+    foreach segment $wide {
+      lassign $segment name x0 y0 x1 y1
+      lappend steps [list path [$tech findLayer $name] $type NULL] [list point -1 $x0 $y0] \
+        [list rect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    }
+    set shapes [wire_shapes $net]
+    write_wire $net $steps $type
+    dict set width_patches [$net getName] [dict create shapes $shapes patches $wide]
+    incr count [llength $wide]
+  }
+  return $count
+}
+
+# Take off each net's patches of add_width_patches, and check that its wire then has the shapes it had
+# before them; return the number of patches taken off
+proc remove_width_patches {nets} {
+  global width_patches
+  set count 0
+  foreach net $nets {
+    set name [$net getName]
+    if {![info exists width_patches] || ![dict exists $width_patches $name]} {
+      utl::error FLW 897 "remove_width_patches: $name was given no patches"
+    }
+    set patches [dict get $width_patches $name patches]
+    set steps [wire_steps [$net getWire]]
+    set kept {}
+    set removed 0
+    for {set i 0} {$i < [llength $steps]} {incr i} {
+      lassign [lrange $steps $i [expr {$i + 2}]] first second third
+      if {[lindex $first 0] eq "path" && [lindex $first 3] == "NULL" && [lindex $second 0] eq "point"
+          && [lindex $third 0] eq "rect" && [lrange $third 1 2] eq {0 0}} {
+        lassign $second - - x0 y0
+        lassign $third - - - dx dy
+        set patch [list [[lindex $first 1] getName] $x0 $y0 [expr {$x0 + $dx}] [expr {$y0 + $dy}]]
+        set at [lsearch -exact $patches $patch]
+        if {$at >= 0} {
+          set patches [lreplace $patches $at $at]
+          incr removed
+          incr i 2
+          continue
+        }
+      }
+      lappend kept [lindex $steps $i]
+    }
+    if {[llength $patches]} {
+      utl::error FLW 897 "remove_width_patches: [llength $patches] patches of $name not found, first\
+        [lindex $patches 0]"
+    }
+    write_wire $net $kept [wire_type $net]
+    if {[wire_shapes $net] ne [dict get $width_patches $name shapes]} {
+      utl::error FLW 897 "remove_width_patches: the wire of $name has other shapes than before its patches"
+    }
+    dict unset width_patches $name
+    incr count $removed
+  }
+  return $count
+}
