@@ -42,6 +42,20 @@ a marker on the trunks or a trunk net without a wire, since those wires are then
 was seen to fail on a copy of the global-route database with met3 and met4 blocked around one trunk driver
 (``scripts/trunk_route_bad_input.tcl``; ``runs/route/trunk_route.rst``).
 
+The detailed router reads a wire path of the database at its layer's width, not at the width of the rule
+the path carries, so its own check takes a trunk segment that it did not draw in the same session for
+0.30 um wide where it is 0.60 um (``runs/route/width_patches.rst``). While the router runs, each held trunk
+wire carries a patch over each of its wide segments (``flow/trunk_wires.tcl``); ``remove_width_patches``
+stops the step with FLW-0897 unless it finds every patch again and the wire then has its shapes from before.
+It was seen to fail on a lost patch and on a segment moved while patched
+(``tests/checks/width_patches_bad_input.tcl``, run by hand: ``CHECK_ODB=DB openroad -no_init -threads 1
+-exit tests/checks/width_patches_bad_input.tcl`` on a database with routed trunk nets).
+``scripts/trunk_width_check.tcl`` (``CHECK_ODB=DB [CHECK_REPORT=FILE] openroad -no_init -threads 4 -exit
+scripts/trunk_width_check.tcl``) runs the router's check over a routed database with those patches on every
+trunk wire, and fails on any marker between a trunk net and another net: it failed on run I's final layout
+with the 23 net pairs of sign-off's 63 routing faults, and passed on that of Release 1.6. It is a check of the
+flow's databases beside sign-off, not a part of it.
+
 ``make layout-checks`` runs the four checks and the floorplan check (``scripts/check_floorplan.tcl``,
 described in ``runs/place/compare.rst``) on the final layout of ``bands_final``, the clock tree check
 with the flow's extracted parasitics (``6_final.spef``).

@@ -558,3 +558,14 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - 515,204
      - ``signoff.rst``: SIGNOFF FAIL (routing, drc; 27 checks pass), 2 h 27 min; trunk report 0 exceptions
        after the detailed route, 2 at the end (one net routed again in ECO round 1); not a release
+   * - ``bands_final``, run I's ``5_2_route.odb`` routed again by ``flow/detail_route.tcl`` at 2402dca with
+       width patches on the held trunk wires (trial)
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 67 router markers in iterations 0 to 2, 0 after iteration 3
+     - -
+     - ``route/width_patches.rst``: the router's check with the patches: 69 markers between a trunk net and
+       another net before, 0 after; not carried on to a layout
