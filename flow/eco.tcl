@@ -520,11 +520,15 @@ proc release_changed_trunks {} {
 
 # The held trunk wires carry width patches while the router runs (trunk_wires.tcl), and none while the
 # antennas are checked and repaired, where a patch would count as metal area a second time
+# A held trunk net whose wire the antenna repair removed without changing its pins has no wire to patch:
+# the router routes it as a new net (round 1 of the release run at 2402dca, net31073).
 proc route_around_trunks {} {
   global held_trunks route_args
-  set added [add_width_patches $held_trunks]
+  set patched [lmap net $held_trunks {expr {[$net getWire] == "NULL" ? [continue] : $net}}]
+  set added [add_width_patches $patched]
   detailed_route {*}$route_args
-  puts "eco: $added width patches added, [remove_width_patches $held_trunks] removed"
+  puts "eco: $added width patches added on [llength $patched] held trunk wires,\
+    [remove_width_patches $patched] removed"
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
