@@ -569,3 +569,15 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - -
      - ``route/width_patches.rst``: the router's check with the patches: 69 markers between a trunk net and
        another net before, 0 after; not carried on to a layout
+   * - ``bands_final`` (2402dca), run J: one ``make signoff`` from an empty ``build/`` of a fresh clone,
+       with width patches on the held trunk wires
+     - ECO round 1 (stopped)
+     - -
+     - -
+     - -
+     - 0 (global route)
+     - 0 router markers after each route; 0 trunk spacing markers by ``scripts/trunk_width_check.tcl``
+       after the antenna rounds
+     - -
+     - ``signoff.rst``: stopped with FLW-0897 in ECO round 1 (mended in 43f46f2), 1 h 41 min; trunk report
+       0 exceptions after the detailed route and antenna rounds; not a release

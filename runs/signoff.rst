@@ -1,5 +1,5 @@
-Sign-off of Releases 1.6, 1.5, 1.4, 1.3, Release 1.2 and its fifth ECO round, and run I
-========================================================================================
+Sign-off of Releases 1.6, 1.5, 1.4, 1.3, Release 1.2 and its fifth ECO round, and runs I and J
+===============================================================================================
 
 Runs
 ----
@@ -39,9 +39,44 @@ Five runs of the same flow, each in a fresh clone with an empty ``build/`` (a li
   earlier starts of the same run, at commits f3de510 and 4a51b57, were stopped in placement and in the
   detailed route when trials showed the changes of the next commit.
 
+- **J**, ``make signoff`` at commit 2402dca in one command, started 07:53 UTC the next morning, with width
+  patches on the held trunk wires while the router runs (``route/width_patches.rst``). It stopped in ECO
+  round 1 (`Run J: one command at 2402dca`_ below); its ``build/`` was then continued at commit 43f46f2
+  from that round on.
+
 ``runs/signoff.csv`` holds the recorded figures of run H; runs C, D, E and F recorded the same figures as
 each other. The reports themselves are in ``build/signoff/baq_rc`` and are not committed; what follows is
 copied from their summaries.
+
+Run J: one command at 2402dca
+-----------------------------
+
+Commit 2402dca gives each held trunk wire a patch over each wide segment while the detailed router runs,
+since the router reads a wire path at its layer's width (``route/width_patches.rst``); every other stage is
+that of run I. ``make signoff`` at commit 2402dca, in one command on a fresh clone
+(``/var/cache/rel_j/baq_rc``) with an empty ``build/``, from 07:53:52 to 09:34:52 UTC (1 h 41 min), at the
+flow's thread counts, beside the trials of ``route/width_patches.rst`` at 2 threads. It ended with exit
+status 2 in ECO round 1, before sign-off::
+
+    [ERROR FLW-0897] remove_width_patches: net31073 was given no patches
+    Error: eco.tcl, 538 FLW-0897
+
+The antenna repair inside the round had taken the wire of the held trunk net ``net31073`` without changing
+its pins, so the net stayed among the held trunk nets; ``add_width_patches`` passes over a net without a
+wire, and ``remove_width_patches`` then stopped on it, as it must for a net it gave no patches. The router
+itself had ended that route with 0 markers. Commit 43f46f2 gives patches only to held trunk nets that still
+have a wire.
+
+Up to the ECO stage the run went as designed. The trunk route routed 100 trunk nets alone; the detailed
+route held them with 4,095 patches; the antenna rounds routed 7, 1, 1 and 1 trunk nets again
+(``clknet_5_12_0_clk_core_regs`` in rounds 2 to 4, as in run I), and round 5 found no violation. With the
+patches, the router found 979, 64 and 13 markers in the first iteration of the routes of antenna rounds 1
+to 3, against 760, 59 and 21 in run I, and ended each with 0. Every patch was found again and taken off,
+shape for shape. On run J's ``5_2_route.odb`` (after the antenna rounds) the trunk report has 405 trunk
+nets, 4,015 trunk segments, 426 pin access segments, 3,683 vias and 0 exceptions, and
+``scripts/trunk_width_check.tcl`` passes: 4,015 patches, 32 router markers, none between a trunk net and
+another net (69 on run I's ``5_2_route.odb``). Both were run by hand on a copy of that database, outside
+``make signoff``.
 
 Run I: one command at 5352b0a
 -----------------------------

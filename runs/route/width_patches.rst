@@ -83,7 +83,12 @@ patch lost, and with the first wide segment moved up by one met3 pitch while pat
 stopped with FLW-0897 both times ("1 patches of clk_core not found", "the wire of clk_core has other shapes
 than before its patches").
 
+In the release run at 2402dca (run J, ``runs/signoff.rst``) the routes of the antenna rounds found 979, 64
+and 13 markers in their first iteration (760, 59 and 21 in run I) and ended with 0, and the check above
+passes on its ``5_2_route.odb`` (4,015 patches, 32 markers, none between a trunk net and another net).
+
 Not done
 --------
 
-Whether the fix brings the flow through sign-off is for the release run at 2402dca (``runs/signoff.rst``).
+Run J stopped in ECO round 1 (FLW-0897, mended in 43f46f2), before sign-off, so no layout with the patches
+has yet been through sign-off's routing check.
