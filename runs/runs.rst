@@ -580,4 +580,6 @@ global router's; area is the standard-cell area in um2 (macros excluded).
        after the antenna rounds
      - -
      - ``signoff.rst``: stopped with FLW-0897 in ECO round 1 (mended in 43f46f2), 1 h 41 min; trunk report
-       0 exceptions after the detailed route and antenna rounds; not a release
+       0 exceptions after the detailed route and antenna rounds; continued at 43f46f2, stopped again in ECO
+       round 1 (a patched trunk net without a wire after the third route of the round's antenna loop);
+       not a release

@@ -78,6 +78,15 @@ nets, 4,015 trunk segments, 426 pin access segments, 3,683 vias and 0 exceptions
 another net (69 on run I's ``5_2_route.odb``). Both were run by hand on a copy of that database, outside
 ``make signoff``.
 
+Run J's ``build/`` was then continued at commit 43f46f2 (``make flow-eco flow-finish flow-route-image``, then
+``make signoff-layout``), from 11:47 UTC. ECO round 1 passed the route where run J had stopped (404 held trunk
+wires with 4,008 patches, all taken off again), and stopped at 12:03 after the third route of its antenna
+loop, with ``invalid command name "NULL"`` inside that loop: after the router's call, a held trunk net that
+had been given patches had no wire, and taking the patches off failed on it. Within that one session, each
+route of the loop read held trunk wires that had been written again (patches on, then off) since the
+router's previous call; run I's loop, which did not write them again between calls, went through. Sign-off
+was not reached.
+
 Run I: one command at 5352b0a
 -----------------------------
 

@@ -90,5 +90,9 @@ passes on its ``5_2_route.odb`` (4,015 patches, 32 markers, none between a trunk
 Not done
 --------
 
-Run J stopped in ECO round 1 (FLW-0897, mended in 43f46f2), before sign-off, so no layout with the patches
-has yet been through sign-off's routing check.
+Run J stopped in ECO round 1 (FLW-0897, mended in 43f46f2), and its continuation at 43f46f2 stopped in the
+same round after the third route of the antenna loop of ``flow/eco.tcl``, where a patched held trunk net had
+no wire after the router's call (``runs/signoff.rst``). Writing the held wires again between calls of the
+router in one session is not safe; the ECO antenna loop is to route in sessions of its own, as the antenna
+rounds of the detailed-route stage do, or keep the patches through the loop. No layout with the patches has
+yet been through sign-off's routing check.
