@@ -480,84 +480,35 @@ foreach net [$block getNets] {
 puts "eco: [dict size $changed_cells] cells new, resized or moved; wires of $rerouted nets removed"
 global_route -end_incremental -allow_congestion
 
-# Route the changed nets with the detailed-route settings (trunk rule, supply pins of kept cells, antenna
-# repair that accepts the overflow at SRAM pins), then repair antennas and route again
+# Route the changed nets with the detailed-route settings (trunk rule, supply pins of kept cells). The
+# antenna repair follows in sessions of its own (flow/route_antennas.tcl, after flow/eco_trunks.tcl), and
+# so do the fill and the supply connections (flow/eco_fill.tcl): the antenna repair does not run on a
+# database with fillers (DPL-0036).
 source $::env(FLOW_DIR)/detail_route_settings.tcl
 
 # The trunk wires that the round left in place are held as fixed wires while it routes (trunk_wires.tcl):
 # in round 1 of the release run at commit e6478ff the round's routes changed the wires of 69 trunk nets
 # whose pins did not move, and their exceptions in the trunk report rose from 209 to 932.
+# While held they carry width patches, since the router reads a path of a wire at its layer's width. The
+# router runs once in this session: in round 1 of run J's continuation at commit 43f46f2, the antenna loop
+# that this session ran then wrote the held wires and their patches again between router calls, and after
+# the third call a patched held trunk net had no wire.
 source $::env(FLOW_DIR)/trunk_wires.tcl
 set held_trunks {}
-set held_pins [dict create]
 foreach net [trunk_nets] {
   if {[$net getWire] != "NULL"} {
     lappend held_trunks $net
-    dict set held_pins [$net getName] [net_pin_places $net]
   }
 }
 set_wire_type $held_trunks FIXED
 puts "eco: [llength $held_trunks] trunk wires held, [expr {[llength [trunk_nets]] - [llength $held_trunks]}] trunk\
-  nets to route"
-
-# A held trunk net that the antenna repair gives a diode loses its wire and is routed
-proc release_changed_trunks {} {
-  global held_trunks held_pins
-  set kept {}
-  foreach net $held_trunks {
-    if {[net_pin_places $net] eq [dict get $held_pins [$net getName]]} {
-      lappend kept $net
-    } else {
-      # The antenna repair may have removed the wire already
-      if {[$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: trunk net [$net getName] changed by the antenna repair, routed again"
-    }
-  }
-  set held_trunks $kept
+  nets to route, [add_width_patches $held_trunks] width patches added"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+puts "eco: [remove_width_patches $held_trunks] width patches removed,\
+  [set_wire_type $held_trunks ROUTED] held trunk wires released"
+if {![design_is_routed -verbose]} {
+  utl::error FLW 898 "eco: the design has unrouted nets after the round's route"
 }
-
-# The held trunk wires carry width patches while the router runs (trunk_wires.tcl), and none while the
-# antennas are checked and repaired, where a patch would count as metal area a second time
-# A held trunk net whose wire the antenna repair removed without changing its pins has no wire to patch:
-# the router routes it as a new net (round 1 of the release run at 2402dca, net31073).
-proc route_around_trunks {} {
-  global held_trunks route_args
-  set patched [lmap net $held_trunks {expr {[$net getWire] == "NULL" ? [continue] : $net}}]
-  set added [add_width_patches $patched]
-  detailed_route {*}$route_args
-  puts "eco: $added width patches added on [llength $patched] held trunk wires,\
-    [remove_width_patches $patched] removed"
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-route_around_trunks
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  release_changed_trunks
-  route_around_trunks
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-puts "eco: [set_wire_type $held_trunks ROUTED] held trunk wires released"
-
-# Fill, and join the supply pins of the new cells and of the kept cells
-filler_placement $::env(FILL_CELLS)
-set kept {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend kept $inst
-  }
-}
-global_connect
-foreach inst $kept {
-  $inst setDoNotTouch 1
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
 
 # No timing report follows here: after the detailed route the global routes of the changed nets are stale
 # (EST-0026 on hundreds of pins in the trial on bands_s3, with a slew of 5.7 ns estimated for a pin that

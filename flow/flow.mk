@@ -164,7 +164,10 @@ flow-detail-route:
 # (flow/eco.tcl); it writes 5_route.odb again and keeps its input as 5_route_before_eco.odb. It holds the
 # clock trunk wires as fixed wires while it routes; the trunk nets it changed are then routed again
 # (flow/eco_trunks.tcl), by themselves on met3 and met4 (flow/trunk_route.tcl), and the block around all
-# trunk wires (flow/detail_route.tcl).
+# trunk wires (flow/detail_route.tcl). Up to five antenna rounds follow, each as in the detailed-route
+# stage: flow/route_antennas.tcl writes 5_route_repaired.odb when it finds a violation, and the two route
+# steps run again on it; the first round without a violation ends them. flow/eco_fill.tcl then places the
+# fillers again.
 .PHONY: flow-eco
 # Four rounds: each repairs what the routes of the round before left. On the layout of commit f079c11 the
 # flow's extraction after round 1 read -0.46 ns of setup at ss, and -0.04 ns after round 2. A round that
@@ -181,15 +184,32 @@ flow-eco:
 		ECO_ROUND=$$round $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 			RUN_LOG_NAME_STEM=5_4_eco_$$round && \
 		$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trunks.tcl RUN_LOG_NAME_STEM=5_5_trunks_$$round || exit 1; \
-		test -f $(ROUTE_RESULTS)/5_route_trunks_input.odb || continue; \
-		TRUNK_ROUTE_INPUT=5_route_trunks_input.odb TRUNK_ROUTE_OUTPUT=5_5_trunks_$$round.odb \
-			$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl \
-			RUN_LOG_NAME_STEM=5_5_trunks_$${round}_alone || exit 1; \
-		DETAIL_ROUTE_INPUT=5_route_trunks_input.odb DETAIL_ROUTE_TRUNKS=5_5_trunks_$$round.odb \
-			DETAIL_ROUTE_SDC=5_route.sdc DETAIL_ROUTE_OUTPUT=5_route.odb \
-			DETAIL_ROUTE_DRC=5_5_trunks_$${round}_drc.rpt $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) \
-			run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_5_trunks_$${round}_route \
-			|| exit 1; \
+		if test -f $(ROUTE_RESULTS)/5_route_trunks_input.odb; then \
+			TRUNK_ROUTE_INPUT=5_route_trunks_input.odb TRUNK_ROUTE_OUTPUT=5_5_trunks_$$round.odb \
+				$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl \
+				RUN_LOG_NAME_STEM=5_5_trunks_$${round}_alone || exit 1; \
+			DETAIL_ROUTE_INPUT=5_route_trunks_input.odb DETAIL_ROUTE_TRUNKS=5_5_trunks_$$round.odb \
+				DETAIL_ROUTE_SDC=5_route.sdc DETAIL_ROUTE_OUTPUT=5_route.odb \
+				DETAIL_ROUTE_DRC=5_5_trunks_$${round}_drc.rpt $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) \
+				run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_5_trunks_$${round}_route \
+				|| exit 1; \
+		fi; \
+		for antenna in $(ANTENNA_ROUNDS); do \
+			ANTENNA_ROUND=$${round}_$$antenna ROUTE_ANTENNAS_INPUT=5_route.odb ROUTE_ANTENNAS_SDC=5_route.sdc \
+				ROUTE_ANTENNAS_OUTPUT=5_route_repaired.odb $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run \
+				RUN_SCRIPT=$(CURDIR)/flow/route_antennas.tcl RUN_LOG_NAME_STEM=5_6_antennas_$${round}_$$antenna \
+				|| exit 1; \
+			test -f $(ROUTE_RESULTS)/5_route_repaired.odb || break; \
+			TRUNK_ROUTE_INPUT=5_route_repaired.odb TRUNK_ROUTE_OUTPUT=5_6_trunks_$${round}_$$antenna.odb \
+				$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl \
+				RUN_LOG_NAME_STEM=5_6_trunks_$${round}_$$antenna || exit 1; \
+			DETAIL_ROUTE_INPUT=5_route_repaired.odb DETAIL_ROUTE_TRUNKS=5_6_trunks_$${round}_$$antenna.odb \
+				DETAIL_ROUTE_SDC=5_route.sdc DETAIL_ROUTE_OUTPUT=5_route.odb \
+				DETAIL_ROUTE_DRC=5_6_antennas_$${round}_$${antenna}_drc.rpt $(ROUTE_ORFS) \
+				NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl \
+				RUN_LOG_NAME_STEM=5_6_antennas_$${round}_$${antenna}_route || exit 1; \
+		done; \
+		$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_7_eco_fill_$$round || exit 1; \
 	done
 
 flow-finish:

@@ -9,20 +9,28 @@
 # changed, writing 5_2_route.odb. In a trial where the router routed the repaired trunk nets among the
 # others with met1 to met4, the six trunk nets that the first round gave diodes held 90 of the trunk
 # report's 93 exceptions.
+#
+# Each ECO round's antenna rounds run the same step on 5_route.odb (ROUTE_ANTENNAS_INPUT, with
+# ROUTE_ANTENNAS_SDC 5_route.sdc and ROUTE_ANTENNAS_OUTPUT 5_route_repaired.odb); ANTENNA_ROUND names the
+# round in the report's file name.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common.tcl
 
+proc env_or {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
 set round $::env(ANTENNA_ROUND)
-set repaired $::env(RESULTS_DIR)/5_2_route_repaired.odb
+set input [env_or ROUTE_ANTENNAS_INPUT 5_2_route.odb]
+set repaired $::env(RESULTS_DIR)/[env_or ROUTE_ANTENNAS_OUTPUT 5_2_route_repaired.odb]
 file delete $repaired
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $input [env_or ROUTE_ANTENNAS_SDC 5_1_grt.sdc]
 source $::env(FLOW_DIR)/detail_route_settings.tcl
 set_propagated_clock [all_clocks]
 
-set report $::env(REPORTS_DIR)/5_2_route_antennas_$round.log
+set report $::env(REPORTS_DIR)/[file rootname $input]_antennas_$round.log
 if {![check_antennas -report_file $report]} {
-  puts "route_antennas: round $round, no antenna violation, 5_2_route.odb unchanged"
+  puts "route_antennas: round $round, no antenna violation, $input unchanged"
   exit
 }
 
