@@ -7,11 +7,16 @@ CONFIG = signoff/baq_rc.toml
 
 .PHONY: ci model-test cases-check grade bench unit synth signoff-function signoff-early
 
-ci: model-test cases-check grade derate-selftest unit bench xprop xprop-selftest signoff-function synth signoff-early flow-floorplan-check
+ci: model-test route-paths-test cases-check grade derate-selftest unit bench xprop xprop-selftest signoff-function synth signoff-early flow-floorplan-check
 
 # Model tests
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# The route graph that the ECO rounds split long nets on (flow/route_paths.tcl)
+.PHONY: route-paths-test
+route-paths-test:
+	openroad -no_init -exit tests/checks/route_paths_test.tcl
 
 # The committed bench vectors equal a fresh output of their generator (tests/cases/xprop holds the
 # four-state simulation's bad input, which is written by hand)

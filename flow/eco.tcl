@@ -293,7 +293,12 @@ foreach name [dict keys $over_slew] {
     dict incr skipped sram
     continue
   }
-  set graph [route_graph [route_segments $net]]
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set graph [route_join_pins [route_graph [route_segments $net]] $pin_boxes]
   if {![dict size $graph]} {
     dict incr skipped short
     continue

@@ -78,6 +78,35 @@ proc route_graph {segments} {
   return $graph
 }
 
+# Join the route points that lie on one pin, given the pins' boxes as {x0 y0 x1 y1} lists in database units
+# The detailed router may reach a pin by two stubs and let the pin's own shape join them, so the wire alone
+# falls into pieces. On lb0_e_rdata[4] in the continuation of run J at commit ecdc4c0, the driver's pin held
+# two stubs: one to a load 14 um away, the other 900 um round to the wire buffer the net drives. Read from
+# the wire alone the route to that buffer was 8.5 um, the net was not split, and sign-off found 0.945 ns of
+# slew at the buffer at ss. Points on one pin are joined by an edge of their Manhattan distance.
+proc route_join_pins {graph boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set on {}
+    foreach point [dict keys $graph] {
+      lassign $point x y
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        lappend on $point
+      }
+    }
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      set first [lindex $on 0]
+      set point [lindex $on $i]
+      lassign $first fx fy
+      lassign $point x y
+      set length [expr {abs($x - $fx) + abs($y - $fy)}]
+      dict lappend graph $first [list $point $length]
+      dict lappend graph $point [list $first $length]
+    }
+  }
+  return $graph
+}
+
 # Return the point nearest a location in database units among the keys of a dict of points (a graph, or
 # the distances from route_distances)
 proc route_nearest {graph x y} {
