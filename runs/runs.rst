@@ -583,3 +583,25 @@ global router's; area is the standard-cell area in um2 (macros excluded).
        0 exceptions after the detailed route and antenna rounds; continued at 43f46f2, stopped again in ECO
        round 1 (a patched trunk net without a wire after the third route of the round's antenna loop);
        not a release
+   * - ``bands_final``, run J's ``build/`` continued at ecdc4c0 from its pre-ECO database: the ECO rounds'
+       antenna repair in sessions of their own
+     - final, sign-off
+     - +0.047 (sign-off, ss)
+     - 0.000
+     - +0.090 (sign-off, ff)
+     - 0 (global route)
+     - 0 router markers after each route; sign-off routing and DRC 0
+     - 515,300 (to 4 figures)
+     - ``signoff.rst``: SIGNOFF FAIL (electrical: 3 pins over the slew limit at ss on one net whose route
+       the ECO rounds misread); trunk report 0 exceptions; not a release
+   * - ``bands_final``, the same ``build/`` with a sixth ECO round at 80d9f2e (route points on one pin
+       joined)
+     - final, sign-off
+     - +0.047 (sign-off, ss)
+     - 0.000
+     - +0.090 (sign-off, ff)
+     - 0 (global route)
+     - 0 router markers after each route; sign-off routing and DRC 0
+     - 515,317
+     - ``signoff.rst``: SIGNOFF PASS (29 checks), own checks pass, trunk report 0 exceptions; built in three
+       steps, not a release

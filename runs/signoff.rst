@@ -87,6 +87,61 @@ route of the loop read held trunk wires that had been written again (patches on,
 router's previous call; run I's loop, which did not write them again between calls, went through. Sign-off
 was not reached.
 
+Run J's ``build/`` continued at ecdc4c0 and at 80d9f2e
+------------------------------------------------------
+
+Commit ecdc4c0 lets each ECO round's session call the router once: the round's antenna repair follows in
+sessions of its own after its trunk reroute, as in the detailed-route stage (``flow/route_antennas.tcl``, then
+``flow/trunk_route.tcl`` and ``flow/detail_route.tcl``, up to five rounds), and ``flow/eco_fill.tcl`` puts
+the fillers back at the end of the round. Run J's ``build/`` was continued at ecdc4c0 from its pre-ECO
+``5_route.odb`` (``make flow-eco flow-finish flow-route-image``, then ``make signoff-layout``), 13:13 to
+14:31 UTC, at the flow's thread counts, beside the start of a release run. The five ECO rounds went through:
+each held all 405 trunk wires with 4,015 patches and took all 4,015 off again; no round changed a trunk net;
+the antenna rounds repaired twice in each of ECO rounds 1 to 3 and found no violation in rounds 4 and 5;
+every route ended with 0 markers. Sign-off's verdict::
+
+    SIGNOFF FAIL baq_rc (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt,
+      levels, faults, record
+    fail slew/func/ss_100C_1v60: 3 pins over; worst wire30893/A 0.945 ns (at most 0.75),
+      u_lb0_e.u_ram.p1_rdata[4]$_DFFE_PP_/Q 0.9157 ns (at most 0.75)
+
+``routing`` and ``drc`` passed (0 violations), and the trunk report on ``6_final.odb`` gave 0 exceptions
+(405 trunk nets, 4,015 trunk segments, 426 pin access segments, 3,683 vias). The three pins are on one net,
+``lb0_e_rdata[4]``: every ECO round found it over the limit and passed it over as "8.455 um of route to its
+farthest load". The router reaches the driver's pin by two stubs, one 6 um to a near load and one that
+runs 900 um round to the wire buffer the net drives, and only the pin's own shape joins them; read from the
+wire alone, the far part was not reached from the driver. Commit 80d9f2e joins the route points that lie
+on one pin (``route_join_pins`` in ``flow/route_paths.tcl``; ``tests/checks/route_paths_test.tcl`` holds
+the case, and fails without the join). A release run started at ecdc4c0 was stopped in its detailed route.
+
+The same ``build/`` was then continued at 80d9f2e with one more ECO round (``make flow-eco ECO_ROUNDS=6``,
+``make flow-finish flow-route-image``, ``make signoff-layout``), 14:55 to 15:44 UTC. The round measured
+903.88 um of route on ``lb0_e_rdata[4]`` and split it; its antenna round found no violation. Sign-off's
+verdict::
+
+    SIGNOFF PASS baq_rc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst slack in ns from sign-off's ``slack`` items (all 48 pass):
+
+==============  ===============  ===============  ===============
+mode, check     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+==============  ===============  ===============  ===============
+func setup      +0.047           +2.785           +3.850
+func hold       +0.364           +0.195           +0.090
+func removal    +0.549           +0.276           +0.161
+shift setup     +17.667          +18.697          +19.053
+shift hold      +0.364           +0.195           +0.090
+shift removal   +0.549           +0.309           +0.221
+==============  ===============  ===============  ===============
+
+The worst setup path at ss runs from ``u_lb2_o.u_ram.p1_rdata[5]`` to ``u_fwd.forward.sum_im[15]``. Other
+figures: 0 pins over their slew, capacitance or fanout limit at any corner; routing 0 violations, 0 opens
+of 63,184 signal nets; 0 antenna nets; IR drop VDD 0.749 mV, VSS 0.699 mV; power 135.9 mW; DRC 0
+violations (236 KLayout rules); LVS 11 of 11. ``make signoff-layout`` exited with status 0: every own
+check passed, the trunk report with 0 exceptions (the same figures as above) and the clock tree check with
+``clk_core`` at ss 3.102 ns of insertion delay and 0.415 ns of skew (1.262 ns and 0.130 ns at ff). This
+layout was built in three steps on one ``build/`` and is not a release; the release run follows.
+
 Run I: one command at 5352b0a
 -----------------------------
 
