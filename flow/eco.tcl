@@ -410,7 +410,10 @@ repair_design_helper
 # did so on the net of a fanout buffer that the third round had added (a route to 2 pins, 16 expected).
 # The repair then runs again without the moves that build such trees (buffering and gate cloning), so that
 # sizing and pin swaps still repair the round's setup paths.
-set setup_args {-setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal}
+# The repair keeps 0.05 ns of setup margin in the flow's extraction: sign-off times the same layout some
+# picoseconds lower. On the layout of run L at commit 80d9f2e the flow's report after the last round gave
+# +0.006 ns at ss on u_fwd.forward.sum_im[15], and sign-off -0.0007 ns on the same endpoint.
+set setup_args {-setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal}
 if {[catch {repair_timing {*}$setup_args} message]} {
   if {![string match *RSZ-0074* $message]} {
     error $message $::errorInfo
