@@ -56,6 +56,13 @@ trunk wire, and fails on any marker between a trunk net and another net: it fail
 with the 23 net pairs of sign-off's 63 routing faults, and passed on that of Release 1.6. It is a check of the
 flow's databases beside sign-off, not a part of it.
 
+The ECO rounds measure a net's route on a graph of its wire (``flow/route_paths.tcl``), in which the route
+points that lie on one pin are joined, since the router may reach a pin by two stubs that only the pin's
+shape connects. ``tests/checks/route_paths_test.tcl`` (``make route-paths-test``, part of ``make ci``) holds
+such a route, that of ``lb0_e_rdata[4]`` in run J's build: it fails unless the wire alone leaves the far
+load unreached and the joined graph reaches it 903.88 um along the route. With the join replaced by a
+procedure that returns the graph unchanged, it failed, as it should.
+
 ``make layout-checks`` runs the four checks and the floorplan check (``scripts/check_floorplan.tcl``,
 described in ``runs/place/compare.rst``) on the final layout of ``bands_final``, the clock tree check
 with the flow's extracted parasitics (``6_final.spef``).

@@ -605,3 +605,14 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - 515,317
      - ``signoff.rst``: SIGNOFF PASS (29 checks), own checks pass, trunk report 0 exceptions; built in three
        steps, not a release
+   * - ``bands_final`` (80d9f2e), run L: one ``make signoff`` from an empty ``build/`` of a fresh clone,
+       with the ECO rounds' antenna repair in sessions of their own and route points on one pin joined
+     - final, sign-off
+     - -0.001 (sign-off, ss); +0.006 (flow)
+     - -0.001
+     - +0.090 (sign-off, ff)
+     - 0 (global route)
+     - 0 router markers after each route; sign-off routing and DRC 0; 0 antenna nets
+     - 515,274
+     - ``signoff.rst``: SIGNOFF FAIL (slack: 1 endpoint at ss by 0.0007 ns; 28 checks pass), 2 h 56 min;
+       every own check passes, trunk report 0 exceptions; not a release

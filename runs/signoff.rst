@@ -1,5 +1,5 @@
-Sign-off of Releases 1.6, 1.5, 1.4, 1.3, Release 1.2 and its fifth ECO round, and runs I and J
-===============================================================================================
+Sign-off of Releases 1.6, 1.5, 1.4, 1.3, Release 1.2 and its fifth ECO round, and runs I, J and L
+==================================================================================================
 
 Runs
 ----
@@ -44,6 +44,13 @@ Five runs of the same flow, each in a fresh clone with an empty ``build/`` (a li
   round 1 (`Run J: one command at 2402dca`_ below); its ``build/`` was then continued at commit 43f46f2
   from that round on.
 
+- **K**, ``make signoff`` at commit ecdc4c0, started 13:13 UTC the same day, was stopped in its detailed
+  route when run J's ``build/``, carried on at that commit, failed sign-off on a slew fault that the next
+  commit mends (`Run J's build/ continued at ecdc4c0 and at 80d9f2e`_ below).
+- **L**, ``make signoff`` at commit 80d9f2e in one command, started 14:53 UTC, with the ECO rounds' antenna
+  repair in sessions of their own and route points on one pin joined (`Run L: one command at 80d9f2e`_
+  below).
+
 ``runs/signoff.csv`` holds the recorded figures of run H; runs C, D, E and F recorded the same figures as
 each other. The reports themselves are in ``build/signoff/baq_rc`` and are not committed; what follows is
 copied from their summaries.
@@ -86,6 +93,58 @@ had been given patches had no wire, and taking the patches off failed on it. Wit
 route of the loop read held trunk wires that had been written again (patches on, then off) since the
 router's previous call; run I's loop, which did not write them again between calls, went through. Sign-off
 was not reached.
+
+Run L: one command at 80d9f2e
+-----------------------------
+
+Commit 80d9f2e holds every change since run J: the ECO rounds call the router once a session and repair
+antennas in sessions of their own (ecdc4c0), and measure a net's route through the pins that join its
+stubs (80d9f2e). ``make signoff`` at commit 80d9f2e, in one command on a fresh clone
+(``/var/cache/rel_l/baq_rc``) with an empty ``build/``, from 14:53:48 to 17:50:01 UTC (2 h 56 min), at the
+flow's thread counts, beside a trial at the same thread counts and a CI run. Up to the ECO stage it went as
+run J: the trunk route routed 100 trunk nets, the antenna rounds routed 7, 1, 1 and 1 trunk nets again,
+and the router's first iterations of those routes found 979, 64, 13 and 13 markers and ended each with 0.
+ECO round 1 split 95 nets along their routes, ``lb0_e_rdata[4]`` among them (903.88 um); rounds 4 and 5
+found no net over the slew limit in the flow's extraction. No ECO round changed a trunk net; the antenna
+rounds repaired twice in each of ECO rounds 1 to 3. Sign-off's verdict::
+
+    SIGNOFF FAIL baq_rc (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt,
+      levels, faults, record
+    fail setup/func/ss_100C_1v60: -0.000741 ns (at least 0), u_lb2_o.u_ram.p1_rdata[6]$_DFFE_PP_/Q to
+      u_fwd.forward.sum_im[15]$_DFF_P_/D; 1 of 12930 endpoints miss, by 0.000741 ns in all
+
+Worst slack in ns from sign-off's ``slack`` items (47 of 48 pass):
+
+==============  ===============  ===============  ===============
+mode, check     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+==============  ===============  ===============  ===============
+func setup      -0.001           +2.785           +3.850
+func hold       +0.365           +0.195           +0.090
+func removal    +0.549           +0.274           +0.160
+shift setup     +17.659          +18.693          +19.049
+shift hold      +0.365           +0.195           +0.090
+shift removal   +0.549           +0.309           +0.221
+==============  ===============  ===============  ===============
+
+The flow's own report on the same layout (``final/timing_ss_100C_1v60.txt``) gives that endpoint +0.006
+ns: the ECO rounds repair setup against the flow's extraction with no margin, and sign-off times the path
+some picoseconds lower. Commit 3d88b80 makes the ECO rounds repair setup with 0.05 ns of margin. Every
+other check passed: 0 pins over their slew, capacitance or fanout limit (worst slew at ss ``_54605_/A``
+0.7492 ns against 0.75 ns); routing 0 violations and 0 opens; 0 antenna nets; IR drop VDD 0.749 mV and
+VSS 0.699 mV; power 135.9 mW; DRC 0 violations; LVS 11 of 11; clock-pin transition 132.2 ps at tt.
+
+Own checks: all pass. The trunk report on ``6_final.odb`` has 0 exceptions::
+
+    report_clock_trunks: 405 trunk nets, 4015 trunk segments, 426 pin access segments and 3683 vias (not
+      counted as trunk segments), 0 exceptions, 0 unrouted nets
+    report_clock_trunks: PASS every trunk segment on met3 or met4 at double width and spacing
+
+The clock tree check: ``clk_core`` at ss 2.689 to 3.103 ns, skew 0.413 ns; at ff 1.133 to 1.263 ns, skew
+0.130 ns; ``hclk`` at ss 0.784 to 0.839 ns, skew 0.055 ns, at ff 0.323 to 0.351 ns, skew 0.028 ns. The
+scan flush passes on 16 chains (4,839 flops). ``make signoff`` exited with status 2 from sign-off's
+verdict alone. Views: GDS 125,115,604 bytes, LEF 65,133, netlist 7,547,119, SDC 87,734 (func) and 87,794
+(shift), Liberty 169,145, 169,138 and 169,135 (ss, tt, ff), SPEF 76,271,323, 75,519,608 and 74,758,549.
+Run L is not a release; Release 1.6 stays the release. Its picture is ``route/trunk_route_run_l.png``.
 
 Run J's ``build/`` continued at ecdc4c0 and at 80d9f2e
 ------------------------------------------------------
