@@ -616,3 +616,14 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - 515,274
      - ``signoff.rst``: SIGNOFF FAIL (slack: 1 endpoint at ss by 0.0007 ns; 28 checks pass), 2 h 56 min;
        every own check passes, trunk report 0 exceptions; not a release
+   * - ``bands_final``, run L's ``build/`` with a sixth ECO round at 3d88b80 (0.05 ns setup margin in the
+       ECO repair)
+     - final, sign-off
+     - +0.089 (sign-off, ss)
+     - 0.000
+     - +0.090 (sign-off, ff)
+     - 0 (global route)
+     - 0 router markers after each route; sign-off routing and DRC 0; 0 antenna nets
+     - 515,274
+     - ``signoff.rst``: SIGNOFF PASS (29 checks), every own check passes, trunk report 0 exceptions; built
+       in two steps, not a release

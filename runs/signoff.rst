@@ -49,7 +49,8 @@ Five runs of the same flow, each in a fresh clone with an empty ``build/`` (a li
   commit mends (`Run J's build/ continued at ecdc4c0 and at 80d9f2e`_ below).
 - **L**, ``make signoff`` at commit 80d9f2e in one command, started 14:53 UTC, with the ECO rounds' antenna
   repair in sessions of their own and route points on one pin joined (`Run L: one command at 80d9f2e`_
-  below).
+  below); its ``build/`` was then continued at commit 3d88b80 with a sixth ECO round.
+- **M**, ``make signoff`` at commit 3d88b80 in one command, started 17:52 UTC; not recorded here.
 
 ``runs/signoff.csv`` holds the recorded figures of run H; runs C, D, E and F recorded the same figures as
 each other. The reports themselves are in ``build/signoff/baq_rc`` and are not committed; what follows is
@@ -145,6 +146,20 @@ scan flush passes on 16 chains (4,839 flops). ``make signoff`` exited with statu
 verdict alone. Views: GDS 125,115,604 bytes, LEF 65,133, netlist 7,547,119, SDC 87,734 (func) and 87,794
 (shift), Liberty 169,145, 169,138 and 169,135 (ss, tt, ff), SPEF 76,271,323, 75,519,608 and 74,758,549.
 Run L is not a release; Release 1.6 stays the release. Its picture is ``route/trunk_route_run_l.png``.
+
+Run L's ``build/`` was then continued at commit 3d88b80 with one more ECO round (``make flow-eco
+ECO_ROUNDS=6``, ``make flow-finish flow-route-image``, ``make signoff-layout``), 17:53 to 18:36 UTC, beside
+run M. With the 0.05 ns margin the round's repair resized one instance (RSZ-0051, one up) and the flow's
+worst setup slack at ss went from +0.01 to +0.09 ns; its antenna round found no violation. Sign-off's
+verdict::
+
+    SIGNOFF PASS baq_rc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst setup slack at ss +0.089 ns (``u_lb2_o.u_ram.p1_rdata[4]`` to ``u_fwd.forward.sum_im[15]``), at tt
++2.785 ns, at ff +3.850 ns; hold with removal +0.365, +0.195 and +0.090 ns; every other figure as in run L.
+``make signoff-layout`` exited with status 0: every own check passed, the trunk report with 0 exceptions
+(405 trunk nets, 4,015 trunk segments) and the clock tree check with ``clk_core`` skew at ss 0.413 ns and
+insertion delay 3.103 ns. This layout was built in two steps and is not a release.
 
 Run J's ``build/`` continued at ecdc4c0 and at 80d9f2e
 ------------------------------------------------------
