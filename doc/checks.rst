@@ -289,6 +289,15 @@ Results
      - PASS: utilization 43.99%, outline, keep-out (no instance, row, supply shape, or signal wire or via
        below met4 among 63,760 routed nets), 213 signal pins, 10 macros, read registers (farthest 33.9 um),
        4,839 scan flops in 16 chains
+   * - ``bands_final`` ``6_final`` of run N (Release 1.7, one ``make signoff`` at e8bd577)
+     - scan flush, clock gates, clock tree, clock trunks, floorplan, LEF, SDC
+     - PASS: scan flush 16 chains, 4,839 flops (76 s); each engine's gate clocks 99.7% of its registers;
+       ``clk_core`` at slow 2.689 to 3.103 ns, skew 0.413 ns, at fast 1.133 to 1.263 ns, skew 0.130 ns;
+       ``hclk`` slow 0.784 to 0.839 ns, skew 0.055 ns, fast 0.323 to 0.351 ns, skew 0.028 ns. Clock trunks
+       PASS: 405 trunk nets, 4,015 trunk segments, 426 pin-access segments, 3,683 vias, 0 unrouted nets,
+       0 exceptions. Floorplan: utilization 43.99%, keep-out clear (no signal wire or via below met4 among
+       62,956 routed nets), 213 signal pins, 10 macros. The keep-out wiring test failed on its bad copy, as
+       it must
    * - ``bands_final`` ``6_final`` of run H (Release 1.6, one ``make signoff`` at b83bd2d)
      - scan flush, clock gates, clock tree, clock trunks, floorplan
      - PASS but the trunks: scan flush 16 chains (72 s); ``clk_core`` at slow 2.663 to 3.077 ns, skew

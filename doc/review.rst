@@ -69,7 +69,7 @@ passed on the design as it stands; the run and commit are named.
      - closed: on the routed layout ``bands_final`` of the release run no SRAM read register is among the 200
        worst ``clk_core`` setup endpoints at ss_100C_1v60 (``runs/route/worst_paths_ss.rst``, the hand-off's
        ss session with the long-life views and derates), whose 200th has +0.78 ns: every SRAM read path
-       meets with at least that. The block's worst setup paths are elsewhere (``signoff/pending``)
+       meets with at least that. The block's worst setup paths are elsewhere (``runs/signoff.rst``)
    * - S3
      - Cross-domain reset synchronized; access in progress finished, then the bridge cleared synchronously
      - bench runs ``reset_core``, ``reset_ahb``; sign-off ``crossings``

@@ -627,3 +627,14 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - 515,274
      - ``signoff.rst``: SIGNOFF PASS (29 checks), every own check passes, trunk report 0 exceptions; built
        in two steps, not a release
+   * - ``bands_final`` (e8bd577), run N: one ``make signoff`` from an empty ``build/`` of a fresh clone on a
+       replaced machine; the flow of 3d88b80
+     - final, sign-off
+     - +0.077 (sign-off, ss)
+     - 0.000
+     - +0.090 (sign-off, ff)
+     - 0 (global route)
+     - 0 router markers after each route; sign-off routing and DRC 0; 0 antenna nets
+     - 515,259
+     - ``signoff.rst``: SIGNOFF PASS (29 checks), 3 h 6 min; every own check passes, trunk report 0
+       exceptions; Release 1.7

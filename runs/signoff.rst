@@ -1,5 +1,5 @@
-Sign-off of Releases 1.6, 1.5, 1.4, 1.3, Release 1.2 and its fifth ECO round, and runs I, J and L
-==================================================================================================
+Sign-off of Releases 1.7, 1.6, 1.5, 1.4, 1.3, Release 1.2 and its fifth ECO round, and runs I, J and L
+=======================================================================================================
 
 Runs
 ----
@@ -50,9 +50,13 @@ Five runs of the same flow, each in a fresh clone with an empty ``build/`` (a li
 - **L**, ``make signoff`` at commit 80d9f2e in one command, started 14:53 UTC, with the ECO rounds' antenna
   repair in sessions of their own and route points on one pin joined (`Run L: one command at 80d9f2e`_
   below); its ``build/`` was then continued at commit 3d88b80 with a sixth ECO round.
-- **M**, ``make signoff`` at commit 3d88b80 in one command, started 17:52 UTC; not recorded here.
+- **M**, ``make signoff`` at commit 3d88b80 in one command, started 17:52 UTC, ended unrecorded when the
+  machine was replaced.
+- **N**, ``make signoff`` at commit e8bd577 in one command on the replaced machine, started 19:05 UTC the
+  next day: the release run of Release 1.7 (`Run N: one command at e8bd577`_ below). The flow of e8bd577
+  is that of 3d88b80; the commits between them change run records and documents only.
 
-``runs/signoff.csv`` holds the recorded figures of run H; runs C, D, E and F recorded the same figures as
+``runs/signoff.csv`` holds the recorded figures of run N; runs C, D, E and F recorded the same figures as
 each other. The reports themselves are in ``build/signoff/baq_rc`` and are not committed; what follows is
 copied from their summaries.
 
@@ -94,6 +98,62 @@ had been given patches had no wire, and taking the patches off failed on it. Wit
 route of the loop read held trunk wires that had been written again (patches on, then off) since the
 router's previous call; run I's loop, which did not write them again between calls, went through. Sign-off
 was not reached.
+
+Run N: one command at e8bd577
+-----------------------------
+
+Commit e8bd577 holds the flow of commit 3d88b80: the clock trunks routed by themselves on met3 and met4
+with width patches on their held wires, each ECO round's antenna repair in sessions of its own, route
+points on one pin joined, and the ECO repair with 0.05 ns of setup margin. ``make signoff`` at commit
+e8bd577, in one command on a fresh clone (``/var/cache/rel_m/baq_rc``) with an empty ``build/``, on a
+replaced machine, from 19:05:04 to 22:11:15 UTC (3 h 6 min), at the flow's thread counts, with no other
+run beside it. ECO round 1 found 107 nets over the slew limit and split 95 of them along their routes
+(``lb0_e_rdata[4]`` among them, 903.88 um), round 2 split 8 and round 3 one; rounds 4 and 5 found none.
+No ECO round changed a trunk net (``eco_trunks: 0 of 405 trunk nets changed by the round`` in each); the
+antenna rounds repaired twice in each of ECO rounds 1 to 3 and found no violation in rounds 4 and 5. The
+flow's worst setup slack at ss after the rounds was +0.08 ns. Sign-off's verdict::
+
+    SIGNOFF PASS baq_rc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst slack in ns, each corner timed alone with extracted parasitics, from sign-off's ``slack`` items
+(48 of 48 pass):
+
+==============  ===============  ===============  ===============
+mode, check     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+==============  ===============  ===============  ===============
+func setup      +0.077           +2.785           +3.850
+func hold       +0.364           +0.195           +0.090
+func removal    +0.549           +0.274           +0.160
+shift setup     +17.659          +18.693          +19.049
+shift hold      +0.364           +0.195           +0.090
+shift removal   +0.549           +0.309           +0.221
+==============  ===============  ===============  ===============
+
+The worst setup path at ss runs from ``u_lb2_o.u_ram.p1_rdata[4]`` to ``u_fwd.forward.sum_im[15]``; the
+``in_ready`` output budget holds with +1.365 ns at ss. Other figures: 0 pins over their slew,
+capacitance or fanout limit at any corner (worst slew at ss ``_54605_/A`` 0.7493 ns against 0.75 ns;
+worst SRAM pin ``u_rep_o.u_macro/addr1[8]`` 0.0255 ns at tt against 0.04 ns); 0 antenna nets; routing 0
+violations and 0 opens of 63,181 signal nets; IR drop VDD 0.749 mV and VSS 0.699 mV (0.04%); power
+135.9 mW; DRC 0 violations (236 KLayout rules); LVS 11 of 11 (555,667 instances, 63,516 nets, 215
+ports); clock-pin transition 132.2 ps at tt; port registers at most 0.220 ns from the mean ``clk_core``
+arrival at ss (limit 0.5 ns). ``runs/signoff.csv``: cell area 515,259 um2, wire length 3,398,370 um.
+
+Own checks: all pass, ``make signoff`` exited with status 0. The trunk report on ``6_final.odb`` has 0
+exceptions (``route/clock_trunks.rst``)::
+
+    report_clock_trunks: 405 trunk nets, 4015 trunk segments, 426 pin access segments and 3683 vias (not
+      counted as trunk segments), 0 exceptions, 0 unrouted nets
+    report_clock_trunks: PASS every trunk segment on met3 or met4 at double width and spacing
+
+The clock tree check: ``clk_core`` at ss 2.689 to 3.103 ns, skew 0.413 ns; at ff 1.133 to 1.263 ns, skew
+0.130 ns; ``hclk`` at ss 0.784 to 0.839 ns, skew 0.055 ns, at ff 0.323 to 0.351 ns, skew 0.028 ns. The
+scan flush passes on 16 chains (4,839 flops, 76 s). The floorplan, LEF and SDC checks pass, and the
+keep-out wiring test fails on its bad copy, as it must. The layout holds 66,483 cells (3,769 antenna
+diodes) besides fill, tap and decap cells, counted on ``6_final.odb``.
+
+Views: GDS 125,117,680 bytes, LEF 65,133, netlist 7,546,954, SDC 91,010 (func) and 91,098 (shift),
+Liberty 169,145, 169,138 and 169,135 (ss, tt, ff), SPEF 76,278,022, 75,525,266 and 74,763,441. Run N is
+the release run of Release 1.7; its picture is ``route/baq_rc_routed.png``.
 
 Run L: one command at 80d9f2e
 -----------------------------

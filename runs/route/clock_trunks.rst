@@ -1,5 +1,47 @@
-Clock-trunk report of run I, Release 1.6 and Release 1.5
-========================================================
+Clock-trunk report of Release 1.7, run I, Release 1.6 and Release 1.5
+=====================================================================
+
+Release 1.7 (run N, ``make signoff`` at commit e8bd577, ``../signoff.rst``), with the trunks routed by
+themselves on met3 and met4, width patches on the held trunk wires, and each ECO round's antenna repair in
+sessions of its own: ``scripts/report_clock_trunks.tcl`` in ``make own-checks`` on
+``bands_final/6_final.odb``, the database that sign-off passed. The whole report (every segment and via
+of the 405 trunk nets, one line each) is ``build/checks/clock_trunks/bands_final_6_final.txt`` and is not
+committed. Its summary::
+
+    report_clock_trunks: 405 trunk nets, 4015 trunk segments, 426 pin access segments and 3683 vias (not
+      counted as trunk segments), 0 exceptions, 0 unrouted nets
+    report_clock_trunks: PASS every trunk segment on met3 or met4 at double width and spacing
+
+By kind and layer (counted from the report's lines):
+
+==========  ============  ===============  ========
+kind        layer         status           count
+==========  ============  ===============  ========
+wire        met3          trunk            3,522
+wire        met4          trunk            493
+via         M3M4_PR       trunk via        803
+wire        met1          pin access       413
+wire        met2          pin access       13
+via         below met3    pin access       2,880
+==========  ============  ===============  ========
+
+Every one of the 4,015 trunk segments is 0.600 um wide, in the ``clock_trunk`` rule. A few lines of each
+layer, with the spacing between columns narrowed (columns: clock, net, kind, layer, width in um, length
+in um, rule, status, location in um)::
+
+    clk_core net30899   wire  met3   0.600   25.76  clock_trunk  trunk       (1631.32 24.52)-(1657.68 25.12)
+    hclk     hclk       wire  met3   0.600    0.23  clock_trunk  trunk       (1629.48 22.65)-(1630.31 23.25)
+    clk_core net30899   wire  met4   0.600   30.60  clock_trunk  trunk       (1556.80 776.60)-(1557.40 807.80)
+    hclk     hclk       wire  met4   0.600   21.08  clock_trunk  trunk       (1627.64 1.40)-(1628.24 23.08)
+    clk_core net30899   via   M3M4_PR   -       -   clock_trunk  trunk via   (1556.91 776.74)-(1557.29 777.07)
+    clk_core net30909   wire  met1   0.140    1.38  clock_trunk  pin access  (361.72 544.78)-(363.24 544.92)
+    clk_core net30942   wire  met2   0.140    1.36  clock_trunk  pin access  (684.18 777.00)-(684.32 778.50)
+    clk_core net30899   via   M2M3_PR   -       -   clock_trunk  pin access  (1657.44 23.11)-(1657.78 23.48)
+
+The report lists 405 trunk nets and leaves out 418 leaf nets. Its last line::
+
+    405 trunk nets (418 leaf nets not listed): 4015 trunk segments, 426 pin access segments, 3683 vias,
+      0 exceptions, 0 unrouted nets
 
 Run I (``make signoff`` at commit 5352b0a, not a release: sign-off fails on met3 spacing,
 ``../signoff.rst``), with the trunks routed by themselves on met3 and met4 (``trunk_route.rst``), on
