@@ -1,5 +1,39 @@
-Hand-off views on the previous layout
-=====================================
+Hand-off views of Release 1.7 and on the previous layout
+========================================================
+
+Release 1.7: the SDC read alone
+-------------------------------
+
+Run: ``scripts/time_handoff_views.tcl`` in ``sta``, one session for each corner and mode, on the views
+that ``make handoff`` wrote in run N (Release 1.7, commit e8bd577, ``../signoff.rst``) and with the
+long-life views of ``build/grade``, as the chip would read them::
+
+    VIEW_DIR=build/handoff GRADE_DIR=build/grade CORNER=ss_100C_1v60 MODE=func \
+      sta -no_init -no_splash -exit scripts/time_handoff_views.tcl
+
+Each session reads only that corner's cell and SRAM views, ``baq_rc.v``, that corner's SPEF and the
+mode's SDC, with ``SIGNOFF_CORNER`` set to the corner, and took about 20 s. The SPEF leaves 558 drivers
+unannotated at every corner: 7 x 32 data outputs of SRAM port 0 and 284 cell outputs, none of which has
+a load (the tree's dummy loads among them), 49 tie cells, and ``htrans[0]``. Worst slack in ns, against
+sign-off's ``slack`` items on the same layout:
+
+==============  ====================  ====================  ====================
+check, mode     ss_100C_1v60          tt_025C_1v80          ff_n40C_1v95
+==============  ====================  ====================  ====================
+setup, func     +0.082 (+0.077)       +2.775 (+2.785)       +3.839 (+3.850)
+hold, func      +0.361 (+0.364)       +0.197 (+0.195)       +0.091 (+0.090)
+setup, shift    +17.660 (+17.659)     +18.694 (+18.693)     +19.051 (+19.049)
+hold, shift     +0.361 (+0.364)       +0.197 (+0.195)       +0.091 (+0.090)
+==============  ====================  ====================  ====================
+
+Sign-off's figure is in brackets. The views read alone come within 11 ps of sign-off in every case; at
+ss_100C_1v60, where the SDC's reference pins were chosen, setup reads 5 ps above sign-off's on the same
+endpoint (``u_fwd.forward.sum_im[15]``). At tt_025C_1v80 and ff_n40C_1v95 the worst setup endpoint is
+``u_out.queue_data[3][23]`` (sign-off: ``u_out.queue_data[3][23]`` at tt and ``[2][3]`` at ff). Which
+paths make the differences was not traced.
+
+The previous layout, bands_s3
+-----------------------------
 
 Run: ``make handoff ROUTE_VARIANT=bands_s3 HANDOFF_DIR=$PWD/build/handoff_test``, on the routed layout
 ``bands_s3`` (the layout of the whole sign-off run recorded in ``signoff.rst``), in 6 minutes at two threads
