@@ -23,7 +23,7 @@ SOURCES = [
     os.path.join(ROOT, 'rtl', 'fft_engine.v'),
     os.path.join(ROOT, 'rtl', 'cmul.v'),
     os.path.join(ROOT, 'rtl', 'clock_gate.v'),
-    os.path.join(HERE, 'sky130_fd_sc_hd__sdlclkp_4.v'),
+    os.path.join(ROOT, 'tb', 'models', 'sky130_fd_sc_hd__sdlclkp_4.v'),
     os.path.join(HERE, 'memory_model.v'),
     os.path.join(HERE, 'fft_engine_tb.v'),
 ]
