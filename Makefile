@@ -125,11 +125,11 @@ signoff-layout:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Every committed result from a clean checkout: the CI checks, both placed arrangements and their
-# comparison, the route of the chosen one with its picture and hand-off views, the own checks on the final
-# layout, and the whole sign-off run, recorded in runs/signoff.csv
+# Every committed result from a clean checkout: the CI checks, the placed design, its route with its picture
+# and hand-off views, the own checks on the final layout, and the whole sign-off run, recorded in
+# runs/signoff.csv
 .PHONY: all-results signoff-all
-all-results: ci flow-compare flow-route handoff layout-checks signoff-all
+all-results: ci flow-place flow-route handoff layout-checks signoff-all
 signoff-all:
 	$(SIGNOFF) run $(CONFIG) --record
 

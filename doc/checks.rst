@@ -89,8 +89,9 @@ cycle from that length on, and the chains of the other clock must not move.
 The kit's own Verilog models are not used. Their flops are zero-delay primitives, and with them Verilator
 lets a flop whose output feeds a clock gate's enable or the reset multiplexer (``u_fwd.busy``,
 ``u_seq.fwd_start``, ``u_core_reset.stage2``) update before the next flop in its chain samples it. With those
-models, chains 9 and 10 of the grid arrangement came out two and three cycles short although their structure
-was sound. Models from Liberty use non-blocking flops, and with them every chain passes.
+models, chains 9 and 10 of the ``grid`` arrangement (the second arrangement of ``runs/place/compare.rst``,
+since removed) came out two and three cycles short although their structure was sound. Models from Liberty
+use non-blocking flops, and with them every chain passes.
 
 Limits of the check:
 
@@ -191,6 +192,9 @@ only in its totals.
 
 Results
 -------
+
+Rows that name ``grid`` are from the second macro arrangement of the placement comparison
+(``runs/place/compare.rst``), which has since been removed from the flow.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,9 @@
 # Physical flow of baq_rc through placement (included from the top Makefile)
 
-# Two arrangements run side by side at four threads each
+# Four threads a step unless told otherwise (make layout places at PLACE_CORES)
 FLOW_CORES ?= 4
 FLOW_WORK = $(CURDIR)/build/flow
-FLOW_ARRANGEMENTS = grid bands
+FLOW_ARRANGEMENTS = bands
 FLOW_DESIGN ?= baq_rc
 SRAM_LEF_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -19,7 +19,7 @@ endif
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/$(FLOW_DESIGN)
 FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/$(FLOW_DESIGN)
 
-.PHONY: flow-lef flow-lib flow-synth flow-place flow-compare
+.PHONY: flow-lef flow-lib flow-synth flow-place
 
 # SRAM LEFs with antenna gate area
 FLOW_LEFS = $(foreach sram,$(SRAM_NAMES),$(FLOW_WORK)/lef/$(sram).lef)
@@ -34,7 +34,7 @@ flow-lib: $(FLOW_LIBS)
 $(FLOW_WORK)/lib/%.lib: $(GRADE_WORK)/%.lib flow/sram_liberty.py
 	python3 flow/sram_liberty.py --out $(FLOW_WORK)/lib $<
 
-# Synthesis, once for every arrangement
+# Synthesis, copied into each flow variant
 flow-synth: flow-lef flow-lib
 	$(ORFS) FLOW_VARIANT=synth synth
 
@@ -61,9 +61,6 @@ endef
 $(foreach arrangement,$(FLOW_ARRANGEMENTS),$(eval $(call flow_arrangement,$(arrangement))))
 
 flow-place: $(addprefix flow-place-,$(FLOW_ARRANGEMENTS))
-
-flow-compare: flow-place
-	python3 flow/compare.py $(foreach arrangement,$(FLOW_ARRANGEMENTS),$(FLOW_REPORTS)/$(arrangement)/figures.json)
 
 # The floorplan check must fail on a copy of the placed design with a cell moved into the keep-out
 FLOW_CHECK_ARRANGEMENT ?= bands
@@ -217,12 +214,6 @@ flow-finish:
 
 flow-route: flow-route-start
 	$(MAKE) --no-print-directory flow-cts flow-grt flow-detail-route flow-eco flow-finish flow-route-image
-
-# Rename the SRAM clock buffers' nets apart from the buffers on a final database made before
-# cts_finish.tcl named them apart (flow/rename_clock_nets.tcl); bands_final of commit 1780324 is one
-.PHONY: flow-rename-clock-nets
-flow-rename-clock-nets:
-	RENAME_ODB=$(ROUTE_RESULTS)/6_final.odb openroad -no_init -exit flow/rename_clock_nets.tcl
 
 # Routed layout picture for the run records
 .PHONY: flow-route-image

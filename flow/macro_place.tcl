@@ -11,7 +11,7 @@ source $::env(FLOW_DIR)/common.tcl
 # u_lb0_e din0[3] at 0.99 ns of transition on the layout of commit 7c886cb. A route of the nets among the
 # cells fixed at the floorplan, without the router's extra iterations, found congestion on 115 routing
 # cells of SRAM address and data nets with the edge 0.8 um above a boundary, 71 at 3.5 um, and none at
-# 0.58 um (scripts/sram_edge_probe.tcl, runs/route/sram_edge_probe.rst).
+# 0.58 um (runs/route/sram_edge_probe.rst).
 proc snap_sram_top {top} {
   set grid 6.9
   set offset 0.58

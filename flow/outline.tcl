@@ -27,7 +27,7 @@ set core_width [expr {round($core_width / $site_width) * $site_width}]
 # the target so that a macro on the north edge, with its top edge 0.8 um above a multiple of 6.9 um, ends
 # less than half a row below it, and a core edge four rows in puts a 512x32 macro on the south edge
 # 1.18 um above it. The outline keeps this choice: macro_place.tcl now puts top edges 0.58 um above a
-# multiple of 6.9 um, and neither arrangement places a macro against the north or south core edge.
+# multiple of 6.9 um, and the arrangement places no macro against the north or south core edge.
 set row_height 2.72
 set sram_grid 6.9
 set sram_offset 0.8

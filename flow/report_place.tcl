@@ -198,7 +198,7 @@ foreach bterm [$block getBTerms] {
 close $dump
 
 # Congestion: global route with the flow's layer settings, stopped after a few rounds of rerouting so that
-# arrangements compare at equal effort
+# the figure comes at a fixed effort
 source $::env(FASTROUTE_TCL)
 tee -variable route_log [list global_route -allow_congestion -congestion_iterations 5 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt]

@@ -4,7 +4,8 @@ Runs
 One line for each run of the layout flow that decided something. Figures are the flow's own, at
 ss_100C_1v60 with the long-life derates, unless the record says otherwise; "-" is a figure the run did not
 reach. WNS and TNS are clk_core setup slack in ns; hold is the worst hold slack in ns; overflow is the
-global router's; area is the standard-cell area in um2 (macros excluded).
+global router's; area is the standard-cell area in um2 (macros excluded). A trial or probe script that has
+since been removed from the tree is named with the commit that holds it as it ran.
 
 .. list-table::
    :header-rows: 1
@@ -430,9 +431,9 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - ``signoff.rst``: SIGNOFF FAIL on electrical, every stage and all 89 sign-off figures equal to run A's;
        2 h 32 min; trunk report 673 exceptions
    * - trunk reroute trials on a copy of run C's layout: trunks routed again with the 7,157 signal nets near
-       their pins (``scripts/trunk_trial_neighbours.tcl``), with guides narrowed at their pins
-       (``scripts/trunk_trial_guides.tcl``), and with the trunk rule on met1 and met2 too
-       (``scripts/trunk_trial_lower_rule.tcl``), 4 threads
+       their pins (``scripts/trunk_trial_neighbours.tcl`` of e07dbb6), with guides narrowed at their pins
+       (``scripts/trunk_trial_guides.tcl`` of e07dbb6), and with the trunk rule on met1 and met2 too
+       (``scripts/trunk_trial_lower_rule.tcl`` of 53cdfd2), 4 threads
      - detailed route of the trunk reroute
      - -
      - -
@@ -442,7 +443,7 @@ global router's; area is the standard-cell area in um2 (macros excluded).
        router markers, 2 antenna nets
      - -
      - ``route/trunk_reroute_trials.rst``: trunk report 659 and 1,093 exceptions against run C's 645; none
-       taken into the flow; the exceptions' places from ``scripts/trunk_exception_probe.tcl``
+       taken into the flow; the exceptions' places from ``scripts/trunk_exception_probe.tcl`` of e07dbb6
    * - ``bands_final`` (b2052e1), run D: one ``make signoff`` from an empty ``build/`` of a fresh clone;
        release run of Release 1.3
      - final, sign-off
@@ -455,8 +456,8 @@ global router's; area is the standard-cell area in um2 (macros excluded).
      - ``signoff.rst``: SIGNOFF PASS (29 checks) in one command, 2 h 27 min; every stage and 88 of 89 sign-off
        figures equal to runs B and C (the other a run time); trunk report 645 exceptions
    * - trunk trials on a copy of run E's layout: trunks routed alone with every other signal net removed
-       (``scripts/trunk_trial_alone.tcl``), 8 threads; trunks routed first and held while the other nets are
-       routed (``scripts/trunk_trial_held.tcl``), 12 threads
+       (``scripts/trunk_trial_alone.tcl`` of bf4ef3a), 8 threads; trunks routed first and held while the
+       other nets are routed (``scripts/trunk_trial_held.tcl`` of bf4ef3a), 12 threads
      - detailed route of the trunks
      - -
      - -

@@ -74,7 +74,8 @@ At every corner every other port came within 0.5 ps of the reference. Lines of t
 What the derates add
 --------------------
 
-``scripts/compare_views.py`` compares two views arc by arc. The view written at ss_100C_1v60 on run F's
+``scripts/compare_views.py`` (commit dfc57e0, removed from the tree after Release 1.7) compares two
+views arc by arc. The view written at ss_100C_1v60 on run F's
 layout and SPEF by ``flow/corner_views.tcl`` of commit c50c132 (without derates) against run F's hand-off
 view (the middle value of each arc's table, ns)::
 

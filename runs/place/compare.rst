@@ -4,7 +4,7 @@ Placement: the two macro arrangements
 Both arrangements were taken from the synthesized netlist (52,739 cells, ten SRAMs) through floorplan,
 macro placement, pins, taps, power grid, address drivers and read registers, scan replacement, global
 placement, scan stitching, repair and detailed placement, side by side at four threads each
-(``make flow-place``, which runs ``flow-place-grid`` and ``flow-place-bands``). Each was then measured by
+(``make flow-place``, which then ran ``flow-place-grid`` and ``flow-place-bands``). Each was then measured by
 ``flow/report_place.tcl`` on ``3_6_place_repair_timing.odb``: setup slack at ss_100C_1v60 with
 ``constraints/baq_rc_func.sdc`` and ``constraints/longlife.tcl`` (scan flops, clock gates, OCV, aging and
 uncertainty), placement parasitics and ideal clocks, and a global route of five rerouting rounds with the
@@ -25,7 +25,8 @@ two centre columns and leave the northeast slot to the keep-out.
 Figures
 -------
 
-From ``python3 flow/compare.py build/flow/reports/sky130hd/baq_rc/{grid,bands}/figures.json``:
+From ``python3 flow/compare.py build/flow/reports/sky130hd/baq_rc/{grid,bands}/figures.json`` (``make
+flow-compare``):
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,10 @@ Both meet the placement limits of -0.62 ns on clk_core and -1.0 ns on hclk by a 
 Result
 ------
 
-``bands`` is kept, and ``flow/config.mk`` now names it as the default arrangement. The timing of the two
+``bands`` is kept, and ``flow/config.mk`` names it as the default arrangement. The ``grid`` arrangement
+(``flow/arrangement_grid.tcl``), ``flow/compare.py`` and its target ``flow-compare`` were removed from the
+tree after Release 1.7, so that the tree holds one flow; commit cec32cb holds them as this comparison ran
+them. The timing of the two
 is the same at this stage, so routability decides. In ``grid`` the router could not cross the middle macro
 row: 9,100 of its 10,480 overflows lie in routing cells over ``u_lb1_e`` and ``u_lb1_o`` and 900 more in
 the channels beside them, most of it on met2 (``congestion.txt``). Every line buffer serves ``recon``,

@@ -20,7 +20,8 @@ unplaced, and global-routes what remains: the nets between the SRAM pins and the
 (address drivers, write data drivers, read registers, and from commit 9924d2a the mask tie cells), with
 the layers and adjustments of the flow and no extra iterations, so that the congestion report shows where
 the first routes found no capacity. ``scripts/sram_edge_probe.py`` counts the congested routing cells on
-each group of SRAM pins. Floorplans: ``do-floorplan`` of a scratch copy of commit a2b18e3 in which
+each group of SRAM pins. Both scripts were removed from the tree after Release 1.7; commit a9c0592 holds
+them as they ran. Floorplans: ``do-floorplan`` of a scratch copy of commit a2b18e3 in which
 ``snap_sram_top`` read its offset from the environment (0.8, 0.58 and 3.5 um, mask tie cells still left
 at the floorplan's default place), and ``do-floorplan`` of commit 9924d2a (0.58 um, tie cells fixed by
 ``flow/mask_ties.tcl``). Two threads each, one to two minutes a probe.

@@ -11,15 +11,18 @@ their own (``flow/eco_trunks.tcl``), with every other net already routed. Where 
 does routing the trunks before their neighbours, with narrower guides at their pins, with their rule
 extended to met1 and met2, alone, or first and then held while the other nets are routed, remove them?
 
+The trial and probe scripts of this record were removed from the tree after Release 1.7. Each is named
+below with the commit that holds it as it ran.
+
 Where the exceptions lie
 ------------------------
 
-``scripts/trunk_exception_probe.tcl`` reads the report's exception lines and the database, and gives each
-exception its distance to the nearest pin of its net, its distance to the nearest met4 supply strap, and the
-layers of the net's global-route guides at that place. It fails on a report line it cannot read, a net
-that is not in the database, and a report without exceptions (run once on a one-line report with a net that
-is not in the database: exit 1, ``FAIL net netX of the report is not in the database``). Run on run C's
-``6_final.odb`` and its report::
+``scripts/trunk_exception_probe.tcl`` (commit e07dbb6) reads the report's exception lines and the database,
+and gives each exception its distance to the nearest pin of its net, its distance to the nearest met4 supply
+strap, and the layers of the net's global-route guides at that place. It fails on a report line it cannot
+read, a net that is not in the database, and a report without exceptions (run once on a one-line report with a
+net that is not in the database: exit 1, ``FAIL net netX of the report is not in the database``). Run on run
+C's ``6_final.odb`` and its report::
 
     PROBE_ODB=.../bands_final/6_final.odb PROBE_REPORT=.../checks/clock_trunks/bands_final_6_final.txt \
       PROBE_OUT=probe.txt openroad -no_init -threads 1 -exit scripts/trunk_exception_probe.tcl
@@ -57,10 +60,10 @@ others.
 Trial 1: trunks routed before their neighbours
 ----------------------------------------------
 
-``scripts/trunk_trial_neighbours.tcl``: the trunk reroute of ``flow/eco_trunks.tcl``, with every signal
-net that has a met1 to met3 shape or a via within 3 um of a trunk pin also taken up and routed again in the
-same detailed route; the router orders nets with a non-default rule first. Run on a copy of run C's
-``build/flow`` (input ``5_route.odb`` after the fifth round), 4 threads::
+``scripts/trunk_trial_neighbours.tcl`` (commit e07dbb6): the trunk reroute of ``flow/eco_trunks.tcl``, with
+every signal net that has a met1 to met3 shape or a via within 3 um of a trunk pin also taken up and routed
+again in the same detailed route; the router orders nets with a non-default rule first. Run on a copy of run
+C's ``build/flow`` (input ``5_route.odb`` after the fifth round), 4 threads::
 
     eco_trunks_first: 406 trunk nets, 7157 signal nets near their pins
     [INFO DRT-0199]   Number of violations = 0.
@@ -69,9 +72,9 @@ same detailed route; the router orders nets with a non-default rule first. Run o
 Trial 2: trunk guides narrowed at their pins
 --------------------------------------------
 
-``scripts/trunk_trial_guides.tcl``: the trunk reroute, with each trunk guide below met3 that holds a pin
-of the net narrowed to the pins' box grown by 0.5 um, so that a wire below met3 inside a guide is pin
-access by the report's definition. The detailed router stopped before routing::
+``scripts/trunk_trial_guides.tcl`` (commit e07dbb6): the trunk reroute, with each trunk guide below met3 that
+holds a pin of the net narrowed to the pins' box grown by 0.5 um, so that a wire below met3 inside a guide is
+pin access by the report's definition. The detailed router stopped before routing::
 
     eco_trunks_guides: 406 trunk nets, 3357 guides below met3 narrowed to their pins, 27 without a pin kept
     [ERROR DRT-0229] genGuides_split split_indices is empty on met1.
@@ -82,9 +85,9 @@ narrower than a routing cell (6.9 um), which is the size of the region the excep
 Trial 3: the trunk rule on met1 and met2 too
 --------------------------------------------
 
-``scripts/trunk_trial_lower_rule.tcl``: the trunk reroute, with the ``clock_trunk`` rule given double width
-(0.28 um) and double spacing (0.28 um) on met1 and met2 as well, so that a trunk wire below met3 costs the
-router room as it does on met3 and met4. Same copy and threads::
+``scripts/trunk_trial_lower_rule.tcl`` (commit 53cdfd2): the trunk reroute, with the ``clock_trunk`` rule
+given double width (0.28 um) and double spacing (0.28 um) on met1 and met2 as well, so that a trunk wire below
+met3 costs the router room as it does on met3 and met4. Same copy and threads::
 
     trunk_trial_lower_rule: met1 width 280 spacing 280
     trunk_trial_lower_rule: met2 width 280 spacing 280
@@ -97,12 +100,12 @@ The router made more short pieces below met3, not fewer: 516 of the exceptions a
 Trial 4: trunks routed alone
 ----------------------------
 
-``scripts/trunk_trial_alone.tcl``: on a copy of the database, every signal net other than the 406 trunk
-nets is removed (the database alone, without the timer, which does not follow removed nets: ORD-2008), and
-the trunks are routed again globally and in detail, so that only the cells, the SRAMs and the supply grid
-stand in their way. The result is not a layout of the block; it shows how many exceptions the cells and the
-grid cause by themselves. Run on a copy of run E's ``build/flow`` (input ``5_route.odb`` after the fifth
-round, the same database as run C's), 8 threads, 38 s of detailed routing::
+``scripts/trunk_trial_alone.tcl`` (commit bf4ef3a): on a copy of the database, every signal net other than the
+406 trunk nets is removed (the database alone, without the timer, which does not follow removed nets:
+ORD-2008), and the trunks are routed again globally and in detail, so that only the cells, the SRAMs and the
+supply grid stand in their way. The result is not a layout of the block; it shows how many exceptions the
+cells and the grid cause by themselves. Run on a copy of run E's ``build/flow`` (input ``5_route.odb`` after
+the fifth round, the same database as run C's), 8 threads, 38 s of detailed routing::
 
     trunk_trial_alone: 406 trunk nets kept, 62779 other signal nets removed
     [INFO DRT-0199]   Number of violations = 236.
@@ -130,13 +133,13 @@ via stacks and the cells.
 Trial 5: trunks routed first, then held while the other nets are routed
 -----------------------------------------------------------------------
 
-``scripts/trunk_trial_held.tcl``, in three steps on one database: A, every other signal net loses its wire
-and guides and is made special, and the trunks are routed; B, the trunks' wires are copied into special
-wires and the trunks made special, the other nets are made regular again with their saved guides and
-routed in detail around the held trunks; C, the trunks are made regular again. A first attempt stopped in
-step A with DRT-0218 (the detailed router reads a special net's guides), so step A removes the other nets'
-guides as well. Run on a copy of run E's ``build/flow``, 12 threads. Step A routed the trunks to no
-violation and then crashed while writing the result back to the database::
+``scripts/trunk_trial_held.tcl`` (commit bf4ef3a), in three steps on one database: A, every other signal net
+loses its wire and guides and is made special, and the trunks are routed; B, the trunks' wires are copied into
+special wires and the trunks made special, the other nets are made regular again with their saved guides and
+routed in detail around the held trunks; C, the trunks are made regular again. A first attempt stopped in step
+A with DRT-0218 (the detailed router reads a special net's guides), so step A removes the other nets' guides
+as well. Run on a copy of run E's ``build/flow``, 12 threads. Step A routed the trunks to no violation and
+then crashed while writing the result back to the database::
 
     trunk_trial_held: 406 trunks, 62779 other signal nets, 443981 guides kept
     [INFO DRT-0199]   Number of violations = 406.
@@ -157,7 +160,8 @@ Exceptions joined into runs below met3
 
 The report judges each wire shape below met3 on its own, and a route from a pin up to met3 is often two or
 three shapes in a row (met1, a jog, met2), of which only the first lies within 1 um of the pin. Are the
-exceptions such later pieces of short access routes? ``scripts/trunk_access_probe.tcl`` joins, for each
+exceptions such later pieces of short access routes? ``scripts/trunk_access_probe.tcl`` (commit 76c232b)
+joins, for each
 trunk net of the report, the wires on li1, met1 and met2 and the vias between them into connected runs
 (shapes on one layer that touch; a via and the shapes it touches on its two layers); a run ends at the
 vias up to met3. It gives each run its total wire length, whether it comes within 1 um of a pin of the net,
@@ -284,8 +288,11 @@ in run G. Run H (``make signoff`` at commit b83bd2d, ``signoff.rst``) then ran a
 changed a trunk wire (``eco_trunks: 0 of 405 trunk nets changed`` in each), no antenna repair touched a
 trunk net, and the final report holds run G's 233 exceptions of the detailed route, line for line.
 
-Trunks routed alone first, then held while the other nets are routed (trial, ``scripts/trunk_trial_first.tcl``)
----------------------------------------------------------------------------------------------------------------
+Trunks routed alone first, then held while the other nets are routed (trial)
+----------------------------------------------------------------------------
+
+The trial script is ``scripts/trunk_trial_first.tcl`` of commit 0573f04, as it ran the second time, with
+the guard described below.
 
 On run G's database after the global route (``5_1_grt.odb``): step ``alone`` removes every other signal net
 and routes the 405 trunk nets in detail along their global routes (1 min 36 s at 3 threads, 0 markers); the

@@ -36,10 +36,10 @@ The flow steps
    wires while it routes what the repair changed.
 
 In the trial that held the trunk wires through the antenna repair of the same session
-(``trunk_trial_first.tcl``, below), the router's next call in that session left the two trunk nets released
-after the repair without a wire: it seems to keep a net that it first read as fixed for fixed in later calls
-of the session (read from that outcome, not from the router's source). Each route that must route a
-released trunk net therefore starts a session of its own.
+(``scripts/trunk_trial_first.tcl`` of commit 0573f04, below), the router's next call in that session left the
+two trunk nets released after the repair without a wire: it seems to keep a net that it first read as fixed
+for fixed in later calls of the session (read from that outcome, not from the router's source). Each route
+that must route a released trunk net therefore starts a session of its own.
 
 Trials
 ------
@@ -53,7 +53,8 @@ the release run of this flow, checked by instance locations and guides), in clon
 
    * - trial
      - result
-   * - trunks routed alone with met1 to met4, then held (``scripts/trunk_trial_first.tcl``, 8 threads)
+   * - trunks routed alone with met1 to met4, then held (``scripts/trunk_trial_first.tcl`` of commit 0573f04,
+       8 threads)
      - route with 0 markers (23 iterations); antenna repair in the same session; trunk report on the result:
        178 exceptions and 3 trunk nets without a wire (the 2 released after the repair, and ``net31154``)
    * - all 405 trunk nets routed alone on met3 and met4
