@@ -79,6 +79,51 @@ check-clock-tree:
 check-clock-trunks:
 	CHECK_ODB=$(ODB) openroad -no_init -threads 2 -exit scripts/report_clock_trunks.tcl
 
+# The router's own check over a routed database (ODB) with width patches on every trunk wire; a marker
+# between a trunk net and another net fails it. Its marker report goes to build/checks/trunk_width.
+TRUNK_WIDTH_NAME = $(notdir $(patsubst %/,%,$(dir $(ODB))))_$(notdir $(basename $(ODB)))
+.PHONY: check-trunk-width
+check-trunk-width:
+	mkdir -p build/checks/trunk_width
+	CHECK_ODB=$(ODB) CHECK_REPORT=build/checks/trunk_width/$(TRUNK_WIDTH_NAME).rpt \
+		openroad -no_init -threads 4 -exit scripts/trunk_width_check.tcl
+
+# The marker guard of the trunk route (flow/trunk_route.tcl) must stop the step with FLW-0895 on a copy of
+# the global-route database (GRT_ODB) with met3 and met4 blocked around one trunk driver. The copy and the
+# step's files go to a flow variant of their own.
+GRT_ODB ?= $(ROUTE_RESULTS)/5_1_grt.odb
+TRUNK_GUARD_VARIANT = $(ROUTE_ARRANGEMENT)_trunk_guard
+TRUNK_GUARD_RESULTS = $(FLOW_RESULTS)/$(TRUNK_GUARD_VARIANT)
+TRUNK_GUARD_LOG = $(FLOW_WORK)/logs/sky130hd/$(FLOW_DESIGN)/$(TRUNK_GUARD_VARIANT)/5_2_trunks.log
+.PHONY: trunk-route-guard-test
+trunk-route-guard-test: flow-lef flow-lib
+	rm -rf $(TRUNK_GUARD_RESULTS)
+	mkdir -p $(TRUNK_GUARD_RESULTS)
+	SOURCE_ODB=$(GRT_ODB) BAD_ODB=$(TRUNK_GUARD_RESULTS)/5_1_grt.odb \
+		openroad -no_init -threads 1 -exit scripts/trunk_route_bad_input.tcl
+	if $(ROUTE_ORFS) NUM_CORES=4 FLOW_VARIANT=$(TRUNK_GUARD_VARIANT) run \
+		RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks; then \
+		echo "trunk-route-guard-test: the trunk route went through with a trunk driver blocked"; exit 1; fi
+	grep -E "FLW-0895\] trunk_route: [0-9]+ (router markers left|trunk nets without a wire)" $(TRUNK_GUARD_LOG)
+	echo "trunk-route-guard-test: the trunk route stopped on the blocked driver, as it must"
+
+# The hand-off netlist with each corner's SPEF and each mode's SDC read alone in OpenSTA with the long-life
+# views of that corner, one session each, as the chip would read them. It prints the worst setup and hold
+# slack of each clock, and fails on a file it cannot read or a clock without a timed path. VIEWS_DIR and
+# VIEWS_GRADE name the views and the long-life Liberty folder it reads.
+VIEWS_DIR ?= $(HANDOFF_DIR)
+VIEWS_GRADE ?= $(GRADE_WORK)
+.PHONY: time-handoff-views
+time-handoff-views:
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+		for mode in func shift; do \
+			VIEW_DIR=$(VIEWS_DIR) GRADE_DIR=$(VIEWS_GRADE) CORNER=$$corner MODE=$$mode \
+				sta -no_init -no_splash -exit scripts/time_handoff_views.tcl || status=1; \
+		done; \
+	done; \
+	exit $$status
+
 # The own checks on the final layout, with the flow's extracted parasitics for the clock tree, and the
 # floorplan check (keep-out, pins, outline) on it
 FINAL_ODB = $(ROUTE_RESULTS)/6_final.odb

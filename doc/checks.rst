@@ -40,7 +40,13 @@ after the buffers are swapped for inverter pairs (``tests/checks/check_inverters
 The trunk route of the detailed-route step (``flow/trunk_route.tcl``) stops the flow when the router leaves
 a marker on the trunks or a trunk net without a wire, since those wires are then held into the block. It
 was seen to fail on a copy of the global-route database with met3 and met4 blocked around one trunk driver
-(``scripts/trunk_route_bad_input.tcl``; ``runs/route/trunk_route.rst``).
+(``scripts/trunk_route_bad_input.tcl``; ``runs/route/trunk_route.rst``). ``make trunk-route-guard-test
+[GRT_ODB=DB]`` repeats that test on a global-route database, by default ``5_1_grt.odb`` of ``bands_final``.
+It writes the copy into a flow variant of its own (``bands_trunk_guard``), runs ``flow/trunk_route.tcl``
+there at four threads, and fails unless the step stops with FLW-0895 on router markers or a trunk net
+without a wire. On the global-route database of Release 1.7 (run N) it stopped the step as it must, with
+met3 and met4 blocked around ``clkbuf_3_6__f_u_fwd.engine_clk``: ``[ERROR FLW-0895] trunk_route: 6 router
+markers left on the trunks``, after the router's 64 iterations (17 min).
 
 The detailed router reads a wire path of the database at its layer's width, not at the width of the rule
 the path carries, so its own check takes a trunk segment that it did not draw in the same session for
@@ -50,11 +56,23 @@ stops the step with FLW-0897 unless it finds every patch again and the wire then
 It was seen to fail on a lost patch and on a segment moved while patched
 (``tests/checks/width_patches_bad_input.tcl``, run by hand: ``CHECK_ODB=DB openroad -no_init -threads 1
 -exit tests/checks/width_patches_bad_input.tcl`` on a database with routed trunk nets).
-``scripts/trunk_width_check.tcl`` (``CHECK_ODB=DB [CHECK_REPORT=FILE] openroad -no_init -threads 4 -exit
-scripts/trunk_width_check.tcl``) runs the router's check over a routed database with those patches on every
-trunk wire, and fails on any marker between a trunk net and another net: it failed on run I's final layout
-with the 23 net pairs of sign-off's 63 routing faults, and passed on that of Release 1.6. It is a check of the
-flow's databases beside sign-off, not a part of it.
+``make check-trunk-width ODB=DB`` runs ``scripts/trunk_width_check.tcl`` at four threads: the router's
+check over a routed database with those patches on every trunk wire. It fails on any marker between a trunk
+net and another net, and writes the router's markers to ``build/checks/trunk_width``. It failed on run I's
+final layout with the 23 net pairs of sign-off's 63 routing faults, and passed on that of Release 1.6. On
+the final layout of Release 1.7 (run N) it passed in 52 s: 405 routed trunk nets, 4,015 width patches, 32
+router markers, none between a trunk net and another net. It is a check of the flow's databases beside
+sign-off, not a part of it, and ``make own-checks`` does not run it.
+
+``make time-handoff-views`` reads the hand-off views as the chip would (``scripts/time_handoff_views.tcl``
+in OpenSTA): the netlist with one corner's SPEF and one mode's SDC, and the long-life Liberty views of that
+corner, one session for each corner and mode. ``VIEWS_DIR`` and ``VIEWS_GRADE`` name the views and the
+long-life folder (``build/handoff`` and ``build/grade`` unless set). It prints the worst setup and hold
+slack of each clock and fails when a file cannot be read or a clock has no timed path, as it did with
+``VIEWS_DIR`` set to a folder without views (each session ended with exit status 1 and
+``time_handoff_views: cannot read build/no_views/baq_rc.v``). It compares nothing
+with sign-off. On the views of Release 1.7 (run N) it took 76 s, and ``runs/handoff/views.rst`` gives its
+figures beside sign-off's.
 
 The ECO rounds measure a net's route on a graph of its wire (``flow/route_paths.tcl``), in which the route
 points that lie on one pin are joined, since the router may reach a pin by two stubs that only the pin's

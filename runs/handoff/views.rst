@@ -32,6 +32,10 @@ endpoint (``u_fwd.forward.sum_im[15]``). At tt_025C_1v80 and ff_n40C_1v95 the wo
 ``u_out.queue_data[3][23]`` (sign-off: ``u_out.queue_data[3][23]`` at tt and ``[2][3]`` at ff). Which
 paths make the differences was not traced.
 
+``make time-handoff-views`` now runs these sessions. Run once more on the same views and long-life folder of
+run N, read in place from its build folder (``VIEWS_DIR`` and ``VIEWS_GRADE``), it gave every figure of the
+table again, in 76 s for all six sessions.
+
 The previous layout, bands_s3
 -----------------------------
 

@@ -109,6 +109,14 @@ The guard of step 1
 
 The same test with the step of commit f3de510 (local span 8 um) stopped with 8 markers.
 
+``make trunk-route-guard-test`` now runs this test. On the global-route database of Release 1.7 (run N,
+``5_1_grt.odb`` read in place through ``GRT_ODB``), with the step of e8bd577 at 4 threads, it blocked the
+same driver and the step stopped the same way (100 trunk nets routed, 305 local trunk nets left, 6 router
+markers after 64 iterations, 16 min 50 s in all)::
+
+    [ERROR FLW-0895] trunk_route: 6 router markers left on the trunks, see .../5_2_trunks_drc.rpt
+    trunk-route-guard-test: the trunk route stopped on the blocked driver, as it must
+
 The release run at commit 5352b0a (run I)
 -----------------------------------------
 
