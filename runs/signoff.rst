@@ -65,10 +65,9 @@ Run J: one command at 2402dca
 
 Commit 2402dca gives each held trunk wire a patch over each wide segment while the detailed router runs,
 since the router reads a wire path at its layer's width (``route/width_patches.rst``); every other stage is
-that of run I. ``make signoff`` at commit 2402dca, in one command on a fresh clone
-(``/var/cache/rel_j/baq_rc``) with an empty ``build/``, from 07:53:52 to 09:34:52 UTC (1 h 41 min), at the
-flow's thread counts, beside the trials of ``route/width_patches.rst`` at 2 threads. It ended with exit
-status 2 in ECO round 1, before sign-off::
+that of run I. ``make signoff`` at commit 2402dca, in one command on a fresh clone with an empty
+``build/``, from 07:53:52 to 09:34:52 UTC (1 h 41 min), at the flow's thread counts, beside the trials of
+``route/width_patches.rst`` at 2 threads. It ended with exit status 2 in ECO round 1, before sign-off::
 
     [ERROR FLW-0897] remove_width_patches: net31073 was given no patches
     Error: eco.tcl, 538 FLW-0897
@@ -105,7 +104,7 @@ Run N: one command at e8bd577
 Commit e8bd577 holds the flow of commit 3d88b80: the clock trunks routed by themselves on met3 and met4
 with width patches on their held wires, each ECO round's antenna repair in sessions of its own, route
 points on one pin joined, and the ECO repair with 0.05 ns of setup margin. ``make signoff`` at commit
-e8bd577, in one command on a fresh clone (``/var/cache/rel_m/baq_rc``) with an empty ``build/``, on a
+e8bd577, in one command on a fresh clone with an empty ``build/``, on a
 replaced machine, from 19:05:04 to 22:11:15 UTC (3 h 6 min), at the flow's thread counts, with no other
 run beside it. ECO round 1 found 107 nets over the slew limit and split 95 of them along their routes
 (``lb0_e_rdata[4]`` among them, 903.88 um), round 2 split 8 and round 3 one; rounds 4 and 5 found none.
@@ -160,10 +159,9 @@ Run L: one command at 80d9f2e
 
 Commit 80d9f2e holds every change since run J: the ECO rounds call the router once a session and repair
 antennas in sessions of their own (ecdc4c0), and measure a net's route through the pins that join its
-stubs (80d9f2e). ``make signoff`` at commit 80d9f2e, in one command on a fresh clone
-(``/var/cache/rel_l/baq_rc``) with an empty ``build/``, from 14:53:48 to 17:50:01 UTC (2 h 56 min), at the
-flow's thread counts, beside a trial at the same thread counts and a CI run. Up to the ECO stage it went as
-run J: the trunk route routed 100 trunk nets, the antenna rounds routed 7, 1, 1 and 1 trunk nets again,
+stubs (80d9f2e). ``make signoff`` at commit 80d9f2e, in one command on a fresh clone with an empty
+``build/``, from 14:53:48 to 17:50:01 UTC (2 h 56 min), at the flow's thread counts, beside a trial at the
+same thread counts and a CI run. Up to the ECO stage it went as run J: the trunk route routed 100 trunk nets, the antenna rounds routed 7, 1, 1 and 1 trunk nets again,
 and the router's first iterations of those routes found 979, 64, 13 and 13 markers and ended each with 0.
 ECO round 1 split 95 nets along their routes, ``lb0_e_rdata[4]`` among them (903.88 um); rounds 4 and 5
 found no net over the slew limit in the flow's extraction. No ECO round changed a trunk net; the antenna
@@ -283,7 +281,7 @@ Commit 5352b0a routes the clock trunks by themselves on met3 and met4 ahead of t
 them while the block is routed around them, and repairs antennas in up to five rounds of sessions of their
 own (``route/trunk_route.rst``); every stage before the detailed route is that of runs G and H (the same
 ``5_1_grt.odb`` by instance locations and guides). ``make signoff`` at commit 5352b0a, in one command on a
-fresh clone (``/var/cache/rel_i/baq_rc``) with an empty ``build/``, from 04:39:49 to 07:07:18 UTC (2 h 27
+fresh clone with an empty ``build/``, from 04:39:49 to 07:07:18 UTC (2 h 27
 min), at the flow's thread counts, beside trials at 2 to 4 threads and a CI run. Its sign-off verdict::
 
     SIGNOFF FAIL baq_rc (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, rebuilt,
@@ -342,7 +340,7 @@ Run H: one command at b83bd2d
 Commit b83bd2d holds the clock trunk wires as fixed wires while each ECO round routes and routes again
 after it only the trunk nets it changed (``route/trunk_reroute_trials.rst``); every stage before the ECO
 rounds is that of run G, and run H's trunk report after the detailed route equals run G's line for line.
-``make signoff`` at commit b83bd2d, in one command on a fresh clone (``/var/cache/rel_h/baq_rc``) with an
+``make signoff`` at commit b83bd2d, in one command on a fresh clone with an
 empty ``build/``, from 23:13:04 to 02:05:17 UTC (2 h 52 min), at the flow's thread counts, beside trials
 at 3 and 8 threads and a CI run. Its sign-off verdict::
 
@@ -384,9 +382,9 @@ checks pass.
 Run G: one command at e6478ff
 -----------------------------
 
-The machine was replaced again, with ``/var/cache`` emptied. Commit e6478ff adds ``flow/trunk_cells.tcl``
+The machine was replaced again, with its build folders emptied. Commit e6478ff adds ``flow/trunk_cells.tcl``
 before the global route (``route/trunk_reroute_trials.rst``); every other stage is that of run F. ``make
-signoff`` at commit e6478ff, in one command on a fresh clone (``/var/cache/rel_s12/baq_rc``) with an empty
+signoff`` at commit e6478ff, in one command on a fresh clone with an empty
 ``build/``, from 20:27:44 to 22:55:28 UTC (2 h 28 min), at the flow's thread counts, beside trials at 4
 threads from 21:50. Its sign-off verdict::
 
@@ -430,10 +428,10 @@ Views (``make handoff``): GDS 125,803,034 bytes, LEF 65,133, netlist 7,547,784, 
 Run F: one command at 76c232b
 -----------------------------
 
-The machine was replaced again, with ``/var/cache`` emptied. Commits after 53cdfd2 change the hand-off
+The machine was replaced again, with its build folders emptied. Commits after 53cdfd2 change the hand-off
 only: ``make handoff`` now writes each Liberty view with the long-life derates in its delays
 (``handoff/derated_views.rst``); the flow's stages and their inputs are those of run E. ``make signoff`` at
-commit 76c232b, in one command on a fresh clone (``/var/cache/rel_s10/baq_rc``) with an empty ``build/``,
+commit 76c232b, in one command on a fresh clone with an empty ``build/``,
 from 15:25:53 to 17:40:18 UTC (2 h 14 min), at the flow's thread counts. Its sign-off verdict::
 
     SIGNOFF PASS baq_rc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -460,9 +458,9 @@ ended during sign-off's DRC. Commit 76c232b mends that (``handoff/derated_views.
 Run E: the same layout rebuilt on a replaced machine
 ----------------------------------------------------
 
-The machine that ran run D was replaced, with its ``/var/cache`` emptied. ``make signoff`` at commit 53cdfd2
+The machine that ran run D was replaced, with its build folders emptied. ``make signoff`` at commit 53cdfd2
 (commits after b2052e1 add run records, documents and trial scripts outside the flow), in one command on a
-fresh clone (``/var/cache/rel_s9/baq_rc``) with an empty ``build/``, from 08:36:45 to 11:08:55 UTC (2 h 32
+fresh clone with an empty ``build/``, from 08:36:45 to 11:08:55 UTC (2 h 32
 min), at the flow's thread counts. Its sign-off verdict::
 
     SIGNOFF PASS baq_rc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -477,7 +475,7 @@ vias). ``make signoff`` ended with exit status 2 from the trunk report alone.
 Run D: one command at b2052e1
 -----------------------------
 
-``make signoff`` at commit b2052e1, in one command on a fresh clone (``/var/cache/rel_s8/baq_rc``) with an
+``make signoff`` at commit b2052e1, in one command on a fresh clone with an
 empty ``build/``, from 04:25:33 to 06:52:12 UTC (2 h 27 min), at the flow's thread counts. Commits 46b4234
 to b2052e1 change only run records and documents, so the flow is that of run C. Its sign-off verdict::
 
