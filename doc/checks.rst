@@ -21,7 +21,7 @@ cannot read fails the check.
      - database
    * - scan flush
      - ``python3 scripts/scan_flush.py DB [--report scan_chains.txt]``
-     - placed or later (``3_3_place_gp.odb`` on)
+     - placed and stitched (``3_6_place_repair_timing.odb`` on)
    * - clock gates
      - ``CHECK_ODB=DB openroad -no_init -threads 2 -exit scripts/check_clock_gates.tcl``
      - synthesized or later
@@ -380,7 +380,11 @@ Tests
 
 ``tests/checks/run_checks.sh`` copies the databases it uses into ``build/checks/tests``, then puts one fault
 into a copy with ``tests/checks/make_bad_input.tcl`` for each case. Each case must give the expected result
-and message.
+and message. Its placed database is ``3_6_place_repair_timing.odb`` of ``bands`` unless ``PLACED_ODB`` is
+set. The flow stitches the scan chains at the start of placement repair, so ``3_3_place_gp.odb`` has none,
+and the scan flush failed on that database of run N (``FAIL chain 0 ends at scan_in[0]``). On the databases
+of Release 1.7 (run N: ``bands`` ``3_6_place_repair_timing``, ``bands_final`` ``4_cts`` and ``5_route``)
+all 13 cases gave the expected result in 241 s; ``scan_enable`` differed in 646 of 979 cycles of chain 5.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ work=build/checks/tests
 mkdir -p "$work"
 
 # Choose the databases (PLACED_ODB, CTS_ODB, ROUTED_ODB) and the checks (all, or those named as arguments)
-placed=${PLACED_ODB:-$results/bands/3_3_place_gp.odb}
+placed=${PLACED_ODB:-$results/bands/3_6_place_repair_timing.odb}
 placed_report=${PLACED_REPORT:-$(dirname "${placed/\/results\//\/reports\/}")/scan_chains.txt}
 cts=${CTS_ODB:-$results/bands_final/4_cts.odb}
 routed=${ROUTED_ODB:-$(ls -t $results/*/5_route.odb $results/*/5_2_route.odb 2>/dev/null | head -1)}
