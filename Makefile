@@ -66,6 +66,7 @@ signoff-early: synth
 synth: grade flow-synth
 
 include flow/flow.mk
+include eco/eco.mk
 
 # The project's own layout checks (not in CI: they read the layout flow's databases)
 # ODB names the database, for example build/flow/results/sky130hd/baq_rc/bands_final/6_final.odb
