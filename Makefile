@@ -7,7 +7,7 @@ CONFIG = signoff/baq_rc.toml
 
 .PHONY: ci model-test cases-check grade bench unit synth signoff-function signoff-early
 
-ci: model-test route-paths-test cases-check grade derate-selftest unit bench xprop xprop-selftest signoff-function synth signoff-early flow-floorplan-check
+ci: model-test route-paths-test cases-check grade derate-selftest unit bench xprop xprop-selftest signoff-function signoff-function-rev2 synth signoff-early flow-floorplan-check
 
 # Model tests
 model-test:
