@@ -192,6 +192,9 @@ Bursts are answered as single transfers. Writes to read-only registers are ignor
 Registers marked *hclk* are served in the AHB domain with no wait state. All others (*core*) are served
 through a one-access handshake to the core clock domain, with the wait states given in `Access latency`_.
 
+Two revisions of ``baq_rc`` exist. They have the same ports and register map, and differ only in
+``ID`` and ``DROP_COUNT``, as the table gives. Read ``ID`` to tell which revision you have.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 14 8 8 60
@@ -205,7 +208,7 @@ through a one-access handshake to the core clock domain, with the wait states gi
      - ``ID``
      - hclk
      - RO
-     - 0xBA0C0001
+     - 0xBA0C0001 in revision 1, 0xBA0C0002 in revision 2
    * - 0x0004
      - ``SCRATCH``
      - hclk
@@ -258,17 +261,19 @@ through a one-access handshake to the core clock domain, with the wait states gi
      - ``LINE_COUNT``
      - core
      - RO
-     - [15:0] lines sent, wraps
+     - [15:0] lines sent, wraps from 0xFFFF to 0 in both revisions
    * - 0x0030
      - ``DROP_COUNT``
      - core
      - RO
-     - [15:0] packets dropped, wraps
+     - [15:0] packets dropped, one count for each. Revision 1 wraps from 0xFFFF to 0. Revision 2 holds
+       0xFFFF from the cycle it reaches it until the next core reset, for a step of one count or of two in
+       one ``clk_core`` cycle (0xFFFE and two counts give 0xFFFF)
    * - 0x0034
      - ``SAT_COUNT``
      - core
      - RO
-     - [15:0] butterflies with a saturated output, sticks at 0xFFFF
+     - [15:0] butterflies with a saturated output, sticks at 0xFFFF in both revisions
    * - 0x1000 + 4i
      - sigma table
      - core

@@ -262,6 +262,48 @@ the 6,000 cycles allowed (15,300 lines/s at 80 MHz, against 13,000 lines/s neede
 engine would do both transforms of a line in turn, take about 10,400 cycles a line and halve the line rate,
 below the 13,000 lines/s of the specification. The cell counts of trial synthesis are in ``runs/``.
 
+Revision 2
+----------
+
+Revision 2 changes two registers at the request of the payload software, and nothing else. Release 1.7 is
+revision 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - register
+     - revision 1
+     - revision 2
+     - reason
+   * - ``ID``
+     - 0xBA0C0001
+     - 0xBA0C0002
+     - software tells the two revisions apart by reading ``ID``
+   * - ``DROP_COUNT``
+     - wraps from 0xFFFF to 0
+     - holds at 0xFFFF until core reset
+     - after a long pass a wrapped count reads as a small one, and software must never take it for one
+
+``LINE_COUNT`` still wraps, since it is a sequence number. ``SAT_COUNT`` holds at 0xFFFF in both revisions.
+
+``table_ctrl`` takes a header error and a length error as two events and counts both if they come in one
+cycle. ``drop_count`` is now coded as ``sat_count`` is: a 17-bit sum of the count and both events, whose
+carry is ORed into every bit of the result, with no enable. A step of one or two from 0xFFFE or 0xFFFF
+therefore gives 0xFFFF, and a step of two from 0xFFFD reaches it exactly. The ingress raises at most one of
+the two events in a cycle, since each accepted word ends at most one packet, so only the AHB unit bench,
+which drives the events directly, reaches the step of two. No flip-flop and no port is added. A hold coded
+with an enable would have given synthesis another register cell, whose instance names differ from those of
+Release 1.7, so the ECO below would have had to replace 16 placed flip-flops on the frozen clock tree and
+scan chains.
+
+Revision 2 is made as a functional ECO on the routed database of Release 1.7, so the RTL, bench and scripts
+of Release 1.7 stay as they are and ``make`` still rebuilds it. The changes to the RTL and the benches are one
+patch, ``eco/rev2.patch``. ``make eco-rev2-tree`` applies it to a copy of the committed sources in
+``build/eco_rev2/tree``, and ``signoff/baq_rc_rev2.toml`` signs off that copy with the same limits. The
+``malformed`` run of the patched bench and the patched AHB unit bench test both registers
+(:doc:`design_review`, E3).
+
 Unit interfaces
 ---------------
 
