@@ -4,7 +4,8 @@ Design review
 This is the review of the plan of ``baq_rc``, made before the RTL from the customer's requirements and the
 plan alone. It keeps only faults shown on a concrete case. Each finding is given with its failing case, its
 severity, the fix in the specification, and the bench run or flow run that shows the fix. A finding stays
-open until that run passes. A second reading of the plan adds four more cases.
+open until that run passes. A second reading of the plan adds four more cases, and the review of the plan
+of revision 2 adds five.
 
 First review
 ------------
@@ -140,3 +141,78 @@ implements them:
   passes, with packets waiting in ``u_ib`` sent with the old tables and a table write meeting the start of the
   stopped state in each of 24 cycles.
 
+Review of revision 2
+--------------------
+
+The plan of revision 2 (``DROP_COUNT`` holds at 0xFFFF, ``ID`` reads 0xBA0C0002, made as a functional ECO
+on the routed database of Release 1.7) was worked through as planned, from the requirements and the plan
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+   * - E1
+     - Synthesis names a register after its cell (``u_tables.drop_count[3]$_DFF_PN0_``). A hold coded with
+       an enable gives ``$_DFFE_PN0P_``, the ECO finds no register of that name in the database, and
+       swapping 16 flops breaks the frozen clock tree, placement and scan chains
+     - high
+     - ``drop_count`` is coded as ``sat_count`` is, a 17-bit sum whose carry is ORed back, with no enable;
+       the ECO script stops when a register of the new netlist has no instance of its name
+     - the coding, in ``eco/rev2.patch``; the ECO script's stop, seen once on a patch that adds an enable,
+       and sign-off ``frozen`` (``clock_tree``) on the ECO database, both not run yet
+   * - E2
+     - Cone inputs joined at a flop's output net add about 250 fF of unbuffered branch to ``hdr_error`` and
+       ``len_error``, which run from the northwest to the south, and the copied cells are unsized, with worst
+       slew 0.7493 ns and setup +0.077 ns left
+     - high
+     - Each cone input joins the net that the swept gate read; one repair round with extracted parasitics
+       and the start cells locked; the ECO's goals allow its buffers
+     - sign-off ``electrical`` and ``slack`` on the ECO database, not run yet
+   * - E3
+     - The bench already has twelve runs, its limit, and a ``LINE_COUNT`` wrap in the bench needs 65,536
+       lines, about 341 million cycles
+     - high
+     - The ``malformed`` run grows with one-word bad packets back to back; the step into 0xFFFF and the
+       ``LINE_COUNT`` wrap are tested in the AHB unit bench, which drives the events directly
+     - sign-off ``bench``, ``coverage`` and ``mutants`` on ``signoff/baq_rc_rev2.toml``
+       (``make signoff-function-rev2``) and the patched AHB unit bench (``make unit-rev2``)
+   * - E4
+     - Trunk wires held as fixed wires alone are read at half width by the router, which drew 63 met3
+       spacing faults in run I
+     - high
+     - Only the changed nets are routed again, through the base flow's detailed-route step with the width
+       patches and one router call a session
+     - sign-off ``routing`` and ``drc`` and the clock-trunk report on the ECO database, not run yet
+   * - E5
+     - With the register map changed only inside the patch, ``doc/interface.rst`` gives ``ID`` 0xBA0C0001
+       and a wrapping ``DROP_COUNT`` for revision 2
+     - high
+     - ``doc/interface.rst`` is edited in place and gives both revisions
+     - the register table read against the patched benches, which expect the same values
+
+State of the revision 2 review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function side is done and its runs pass. The layout ECO is not made yet, so every check on the ECO
+database is still to run:
+
+- E1: the coding is handled. The patch adds no enable, and Yosys's generic synthesis of ``table_ctrl``
+  alone gives all 16 ``drop_count`` registers as ``$_DFF_PN0_`` before and after the patch (the flow's own
+  synthesis of the patched RTL is not run yet). The ECO script's stop and ``frozen`` are not run yet.
+- E2 and E4: not run yet. They are judged by sign-off on the ECO database (``signoff/baq_rc_rev2.toml``),
+  whose ``[frozen]`` table and goals come with the layout ECO.
+- E3: handled. At commit 07c7443 the patched ``malformed`` run drops 65,528 one-word packets in 65,529
+  cycles, reads ``DROP_COUNT`` at 0xFFFE, at 0xFFFF after one more drop and at 0xFFFF after 1,000 more of
+  both kinds, then decodes the case's last line bit-exact and reads ``ID`` as 0xBA0C0002.
+  ``make signoff-function-rev2`` passes ``design``, ``bench``, ``coverage`` (lines 100%, branches 99.8%)
+  and ``mutants`` (29 of 30 and 18 of 20 caught, the same three survivors as Release 1.7), and
+  ``make unit-rev2`` passes 13 of 13 runs. The patched benches fail on the RTL of Release 1.7, on ``ID``
+  and on ``DROP_COUNT`` after the wrap.
+- E5: handled. The register table gives ``ID`` and ``DROP_COUNT`` for each revision, with the same values
+  as the patched benches check.

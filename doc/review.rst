@@ -1,7 +1,8 @@
 Review findings and their evidence
 ==================================
 
-Each finding of the design review (:doc:`design_review`, first table R1 to R8, second reading S1 to S4) with
+Each finding of the design review (:doc:`design_review`, first table R1 to R8, second reading S1 to S4,
+revision 2 E1 to E5) with
 its fix, the test or run that shows the fix, and its state. A finding is closed only when that test or run has
 passed on the design as it stands; the run and commit are named.
 
@@ -81,3 +82,26 @@ passed on the design as it stands; the run and commit are named.
        empty
      - bench run ``stop``
      - closed: the run passes bit-exact (``make bench`` and sign-off ``bench``, commit 5f31347)
+   * - E1
+     - ``drop_count`` coded as ``sat_count`` is, with no enable; the ECO script stops on a register with no
+       instance of its name
+     - ``eco/rev2.patch``; the ECO script's stop; sign-off ``frozen`` on the ECO database
+     - open: the coding is in the patch (16 ``$_DFF_PN0_`` registers in Yosys's generic synthesis of
+       ``table_ctrl`` before and after it); the stop and ``frozen`` are not run yet
+   * - E2
+     - Cone inputs joined to the nets that the swept gates read; one repair round with extracted parasitics
+     - sign-off ``electrical`` and ``slack`` on the ECO database
+     - open: not run yet
+   * - E3
+     - ``malformed`` run with back-to-back one-word drops; step into 0xFFFF and ``LINE_COUNT`` wrap in the
+       AHB unit bench
+     - ``make signoff-function-rev2``, ``make unit-rev2``
+     - closed: both pass (commit 07c7443)
+   * - E4
+     - Changed nets routed through the detailed-route step with the width patches
+     - sign-off ``routing`` and ``drc``, clock-trunk report on the ECO database
+     - open: not run yet
+   * - E5
+     - ``doc/interface.rst`` gives both revisions
+     - the register table against the patched benches
+     - closed: the table's ``ID`` and ``DROP_COUNT`` match what the patched benches check
