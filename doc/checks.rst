@@ -429,3 +429,43 @@ all 13 cases gave the expected result in 241 s; ``scan_enable`` differed in 646 
 The structural faults are found before the simulation is built. The ``scan_enable`` case leaves the chain's
 connections intact, so only the simulation finds it. The clock tree cases use ``hclk``, whose tree passes on
 the flow's database, because ``clk_core`` fails there already.
+
+Revision 2 targets
+------------------
+
+Revision 2 (:doc:`specification`, *Revision 2*) is built and checked from a patched copy of the sources.
+Its targets are in ``eco/eco.mk``. The times are from one run each at commit 07c7443 on four cores
+(``taskset``), with nothing else of the project running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - target
+     - what it does
+     - result
+   * - ``eco-rev2-tree``
+     - copies ``rtl``, ``tb``, ``tests``, ``model``, ``constraints`` and ``design.json`` of the committed
+       tree to ``build/eco_rev2/tree``, applies ``eco/rev2.patch`` with no fuzz, and writes
+       ``build/eco_rev2/design.json`` (``eco/rev2_design.py``). It is redone only when the patch, the script
+       or the committed sources change in content
+     - made in under 1 s; a new date alone remakes nothing
+   * - ``signoff-function-rev2`` (in ``make ci``)
+     - sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` on
+       ``signoff/baq_rc_rev2.toml``
+     - all pass (``lock`` not applicable in a checkout without the lock beside it); lines 100%, branches
+       99.8%; mutants 29 of 30 and 18 of 20; 233 s
+   * - ``unit-rev2``
+     - the AHB unit bench of the patched tree, with the step of ``DROP_COUNT`` into 0xFFFF by one and by
+       two and the ``LINE_COUNT`` wrap
+     - 13 of 13 runs pass, 93 s
+   * - ``xprop-rev2``
+     - the four-state reset simulation on the patched RTL
+     - XPROP PASS in all 3 cases, 1 s
+
+Sign-off reads every path of a design JSON from the project's root and runs the bench there, so a copy of
+``design.json`` inside the tree would name the released RTL. ``eco/rev2_design.py`` puts the tree's folder
+in front of the RTL, bench, model and constraint paths, and keeps the case folder of the root, which the
+bench opens by its own path. It fails when that folder differs from the tree's, and when a named file is
+missing. Both were seen once, on a copy of the tree with one case file changed and with one RTL file
+removed.
