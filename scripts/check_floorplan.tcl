@@ -51,9 +51,15 @@ proc overlaps {a b} {
 
 # Read the placed database (CHECK_ODB), the flow settings (CHECK_CONFIG) and the synthesized netlist
 # (CHECK_NETLIST, by default 1_2_yosys.v beside the database, where the flow keeps every stage of a run).
-# CHECK_STAGE=floorplan judges a floorplan database (2_floorplan.odb), as continuous integration makes it:
-# the scan chains are stitched during placement, so that item is then printed as not judged, while the
-# settings for them (chain count and length) are still held to the targets.
+# CHECK_STAGE=floorplan judges a floorplan database (2_floorplan.odb), and CHECK_STAGE=global_place the
+# database of global placement (3_3_place_gp.odb), as continuous integration makes them: the scan chains
+# are stitched in the resize step after global placement, so that item is then printed as not judged, while
+# the settings for them (chain count and length) are still held to the targets.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
+if {$stage ni {"" floorplan global_place}} {
+  puts "check_floorplan: FAIL inputs                 CHECK_STAGE '$stage' is none of floorplan and global_place"
+  exit 1
+}
 foreach name {CHECK_ODB CHECK_CONFIG} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "check_floorplan: FAIL inputs                 $name is not set or names no file"
@@ -360,7 +366,13 @@ foreach bterm [$block getBTerms] {
 result [expr {![llength $misplaced]}] pins \
   "$pin_count signal pins, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
 
-# Macros: fixed inside the core and outside the keep-out, unrotated, with channels between them
+# Macros: fixed inside the core and outside the keep-out, on the placement grid, unrotated, with channels
+# between them
+# The grid is the rows' site grid from the core's west edge in x, as flow/macro_place.tcl places them, and
+# the manufacturing grid in both directions; the flow sets the top edge to its own routing grid in y.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set manufacturing_grid [$tech getManufacturingGrid]
+set core_x0_dbu [[$block getCoreArea] xMin]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -381,14 +393,22 @@ foreach inst $macros {
   if {[$inst getOrient] ni {R0 MX MY R180}} {
     lappend macro_faults "$name rotated to [$inst getOrient]"
   }
+  set x0_dbu [[$inst getBBox] xMin]
+  set y0_dbu [[$inst getBBox] yMin]
+  if {($x0_dbu - $core_x0_dbu) % $site_width || $x0_dbu % $manufacturing_grid || $y0_dbu % $manufacturing_grid} {
+    lappend macro_faults [format "%s off the placement grid at (%.3f %.3f)" $name $x0 $y0]
+  }
   foreach other $macros {
     if {$other == $inst} {
       continue
     }
-    lassign [box_um [$other getBBox]] u0 v0 u1 v1
+    set other_box [box_um [$other getBBox]]
+    lassign $other_box u0 v0 u1 v1
     set halo [list [expr {$u0 - $macro_channel_min}] [expr {$v0 - $macro_channel_min}] \
       [expr {$u1 + $macro_channel_min}] [expr {$v1 + $macro_channel_min}]]
-    if {[overlaps $box $halo]} {
+    if {[overlaps $box $other_box]} {
+      lappend macro_faults "$name overlaps [$other getName]"
+    } elseif {[overlaps $box $halo]} {
       lappend macro_faults "$name closer than $macro_channel_min um to [$other getName]"
     }
   }
@@ -576,10 +596,9 @@ dict for {clock count} $chain_counts {
 if {[llength $chain_faults]} {
   append chain_summary "; [join [lrange $chain_faults 0 4] {; }]"
 }
-set floorplan_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"}]
-if {$floorplan_stage} {
+if {$stage ne ""} {
   puts [format "check_floorplan: NOT JUDGED %-16s %s" scan_chains \
-    "a floorplan database: chains are stitched during placement ($chain_summary)"]
+    "a $stage database: chains are stitched after global placement ($chain_summary)"]
 } else {
   result [expr {[llength $lengths] && ![llength $chain_faults]}] scan_chains $chain_summary
 }
