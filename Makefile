@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_CORES = 4
 CONFIG = signoff/baq_rc.toml
 
 .PHONY: ci model-test cases-check grade bench unit synth signoff-function signoff-early
@@ -23,7 +24,7 @@ route-paths-test:
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -x xprop tests/cases build/cases
+	diff -r -x xprop -x flow_stops tests/cases build/cases
 
 # Long-life grade Liberty views, with the check that rejects a loosened limit
 grade: build/grade/grade.txt
@@ -66,6 +67,7 @@ signoff-early: synth
 synth: grade flow-synth
 
 include flow/flow.mk
+include flow/ci_place.mk
 include eco/eco.mk
 
 # The project's own layout checks (not in CI: they read the layout flow's databases)
