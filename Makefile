@@ -8,7 +8,23 @@ CONFIG = signoff/baq_rc.toml
 
 .PHONY: ci model-test cases-check grade bench unit synth signoff-function signoff-early
 
-ci: model-test route-paths-test cases-check grade derate-selftest unit bench xprop xprop-selftest signoff-function signoff-function-rev2 synth signoff-early flow-floorplan-check
+# Continuous integration in two branches, which .ci/run runs side by side (make -j2 --output-sync=line ci):
+# the function checks, and the layout through global placement with its stops and sign-off's early run
+# (flow/ci_place.mk). Each branch is a serial make whose log, in build/ci, is printed when it ends.
+CI_BRANCH_function = model-test route-paths-test cases-check derate-selftest unit bench xprop xprop-selftest \
+	signoff-function unit-rev2 xprop-rev2 signoff-function-rev2
+CI_BRANCH_layout = grade flow-ci-place signoff-early-placed test-flow-stops
+.PHONY: ci-function ci-layout
+ci: ci-function ci-layout
+ci-function ci-layout: ci-%:
+	@mkdir -p build/ci
+	@echo "ci: the $* branch started at $$(date +%T), its log is build/ci/$*.log"
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j1 $(CI_BRANCH_$*) > build/ci/$*.log 2>&1; \
+		echo "$$? $$(($$(date +%s) - start))" > build/ci/$*.status
+	@cat build/ci/$*.log
+	@read status seconds < build/ci/$*.status; \
+		echo "ci: the $* branch ended with status $$status after $$((seconds / 60)) min $$((seconds % 60)) s"; \
+		exit $$status
 
 # Model tests
 model-test:
@@ -58,7 +74,7 @@ xprop-selftest:
 
 # Function checks of sign-off: lock, design, bench, coverage and mutants
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints on the synthesized netlist
 signoff-early: synth
