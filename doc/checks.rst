@@ -469,3 +469,89 @@ in front of the RTL, bench, model and constraint paths, and keeps the case folde
 bench opens by its own path. It fails when that folder differs from the tree's, and when a named file is
 missing. Both were seen once, on a copy of the tree with one case file changed and with one RTL file
 removed.
+
+Placement in continuous integration
+-----------------------------------
+
+CI takes the ``bands`` arrangement through global placement in a variant of its own, ``bands_ci``
+(``make flow-ci-place``, in ``flow/ci_place.mk``): the floorplan, held to the floorplan and scan targets
+as before (``make flow-floorplan-check``), then the flow's steps 3_1 to 3_3 with the hooks of
+``flow/config.mk`` as ``make layout`` runs them. Global placement runs at four threads, so that it repeats
+exactly: the CI run of commit fe221cc and a run of the same steps with the same flow scripts in another
+checkout gave every one of the 112,491 instances the same place, orientation and cell. It took 12 min 38 s
+in that CI run and 11 min 21 s in the other, each on a machine with other jobs on it.
+
+The flow then stops on the placed database, ``3_3_place_gp.odb``, with a line that names the object, on
+any of four faults (``make flow-ci-stops``). You can run the stops on a placement already made with
+``make flow-ci-stops``, and see each of them fail on its bad input with ``make test-flow-stops``
+(``tests/checks/flow_stops.sh``), which is part of CI. A bad case passes the test only when it fails on its
+own items and on no other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 18 34
+
+   * - stop
+     - what it checks
+     - how it fails
+     - bad input and the line it failed with (CI run of commit fe221cc)
+   * - unconstrained endpoint
+     - ``scripts/check_placed.tcl`` reads ``constraints/baq_rc_func.sdc`` and ``baq_rc_shift.sdc`` each in
+       a session of its own, with the test controls held as sign-off holds them, and runs OpenSTA's
+       ``check_setup``: every input and output port has a delay, every register clock pin a clock and
+       every endpoint a constraint
+     - ``FAIL input_delays``, ``output_delays``, ``register_clocks`` or ``endpoints``, with the mode and
+       the first ten ports or pins
+     - ``tests/cases/flow_stops/no_input_delay.patch`` leaves ``in_last`` out of the shift mode's input
+       delays: ``FAIL input_delays shift: 1 input port without an input delay: in_last``
+   * - constraint that matches nothing
+     - OpenSTA warns about a name that matches nothing and goes on, so any message while a mode's
+       constraints are read fails the check, and so does an error that ends the read
+     - ``FAIL sdc_objects`` with the mode and each message
+     - ``missing_port.patch`` adds ``hmastlock``, which is not a port, to the functional mode's AHB inputs:
+       ``FAIL sdc_objects func: 1 message while reading baq_rc_func.sdc: [WARNING STA-0366] port
+       'hmastlock' not found.``
+   * - illegal macro
+     - ``scripts/check_floorplan.tcl`` with ``CHECK_STAGE=global_place``: each macro fixed, inside the core
+       and out of the keep-out, on the placement grid (the site grid from the core's west edge in x, as
+       ``flow/macro_place.tcl`` places it, and the 5 nm manufacturing grid), unrotated, and at least
+       90 um from every other macro. The same run finds any placed cell in the keep-out
+     - ``FAIL macros`` with each macro and its fault
+     - ``tests/cases/flow_stops/bad_placed.tcl`` with ``BAD_KIND=macro_overlap`` moves
+       ``u_lb0_e.u_ram.u_macro`` onto ``u_ib.u_macro``: ``u_ib.u_macro overlaps u_lb0_e.u_ram.u_macro``.
+       ``read_registers`` fails beside it, since the moved macro's read registers stay where they were
+   * - unconnected supply
+     - ``scripts/check_placed.tcl``: every supply pin of every cell and macro is on a supply net of its
+       kind, or belongs to a cell that the flow joins later (see below)
+     - ``FAIL supply_pins`` with the first ten pins
+     - ``bad_placed.tcl`` with ``BAD_KIND=supply_open`` takes the power pin of the first scan flop off
+       ``VDD``: ``_95665_/VPWR on no net, while the cell's other supply pins are joined``
+
+Two things are not judged on the placed database, because the flow does them later:
+
+- The scan chains are stitched in the resize step after global placement (``flow/scan_stitch.tcl``), so
+  every scan flop's ``SCD`` pin has no net yet. Those pins (4,839) are left out of the unconstrained
+  endpoints and counted on a line of their own, and the floorplan check prints its chain item as not
+  judged. A scan data pin that has a net is judged.
+- The flow joins the supply pins of the cells that global placement inserts (port buffers and the buffers
+  of its timing repair) and of the dont-touch address predrivers only after the clock tree
+  (``flow/cts_finish.tcl``) and before detailed routing (``flow/detail_route_settings.tcl``). On the placed
+  database of commit fe221cc, 9,056 cells, 356 of them dont-touch, have every supply pin open. The check
+  joins them in its own session as those steps do, with the block's connection rules of ``flow/pdn.tcl``
+  and dont-touch released, and fails on any pin that no rule joins. It does not write the database. A macro
+  with an open supply pin, or a cell with one supply pin open while others are joined, fails at once. A
+  cell whose supply pins were all taken off passes, since the flow's later ``global_connect`` joins it.
+
+CI then runs sign-off's early run on the placed database (``make signoff-early-placed``, reports in
+``build/signoff/early``), which also judges the taps, and fails when it fails. It replaces the early run on
+the synthesized netlist in CI, which stays as ``make signoff-early``. On commit fe221cc the placed run
+judged each of the 45 items of ``sdc``, ``constrained`` and ``exceptions`` that the netlist run judged,
+with the same result and the same figures (17,020 timed endpoints, 8 exceptions, 348 excepted endpoints),
+and the two tap items of ``placement`` besides, on 60,797 of the 60,816 cells that lie on a row. Neither
+judges the scan chains, since both have them unstitched. Its placement item took 85 s at four cores,
+where the whole netlist run took 20 s.
+
+CI runs as two branches side by side (``.ci/run`` calls ``make -j2 --output-sync=line ci``): the function
+checks, and the layout branch (``grade``, ``flow-ci-place``, ``signoff-early-placed``,
+``test-flow-stops``). Each branch is a serial make with its log in ``build/ci``, which is printed when the
+branch ends. Global placement and sign-off's runs use four threads each, so CI keeps to about eight.
