@@ -639,3 +639,14 @@ since been removed from the tree is named with the commit that holds it as it ra
      - 515,259
      - ``signoff.rst``: SIGNOFF PASS (29 checks), 3 h 6 min; every own check passes, trunk report 0
        exceptions; Release 1.7
+   * - ``bands_rev2`` (c9ae280): the revision 2 functional patch on a copy of run N's final layout, patch and
+       route only
+     - functional patch, routed
+     - +0.08 (flow's extraction, ss)
+     - 0.000
+     - +0.05 (flow's extraction, ff)
+     - -
+     - 0 router markers
+     - -
+     - ``route/rev2_function_patch.rst``: 18 registers patched, 107 cells added, 65 swept, 169 nets routed,
+       0 start cells moved; 26 slew pins over the limit before any repair
