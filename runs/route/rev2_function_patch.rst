@@ -103,8 +103,8 @@ sign-off, and the patch's new cells are not yet sized.
      - 1 (23)
      - ``clkbuf_5_12_0_clk_core_regs``, a clock tree cell that the patch did not touch
 
-The slew faults are the unsized copies that the review foresaw (E2); the repair round with extracted
-parasitics is to take them. The fanout figure of Release 1.7 was not read with this script, so whether it
+The slew faults sit on the unsized copies of the cones and the nets they drive; the plan leaves them to
+the repair round with extracted parasitics, which was not run here. The fanout figure of Release 1.7 was not read with this script, so whether it
 predates the patch is not checked here.
 
 Stops seen
