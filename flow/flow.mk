@@ -176,38 +176,50 @@ ECO_ROUNDS = 1 2 3 4 5
 export ECO_CLOCK_SPLIT_ROUNDS = 5
 flow-eco:
 	for round in $(ECO_ROUNDS); do \
-		rm -f $(ROUTE_RESULTS)/5_route_trunks_input.odb; \
-		$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round && \
-		ECO_ROUND=$$round $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-			RUN_LOG_NAME_STEM=5_4_eco_$$round && \
-		$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trunks.tcl RUN_LOG_NAME_STEM=5_5_trunks_$$round || exit 1; \
-		if test -f $(ROUTE_RESULTS)/5_route_trunks_input.odb; then \
-			TRUNK_ROUTE_INPUT=5_route_trunks_input.odb TRUNK_ROUTE_OUTPUT=5_5_trunks_$$round.odb \
-				$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl \
-				RUN_LOG_NAME_STEM=5_5_trunks_$${round}_alone || exit 1; \
-			DETAIL_ROUTE_INPUT=5_route_trunks_input.odb DETAIL_ROUTE_TRUNKS=5_5_trunks_$$round.odb \
-				DETAIL_ROUTE_SDC=5_route.sdc DETAIL_ROUTE_OUTPUT=5_route.odb \
-				DETAIL_ROUTE_DRC=5_5_trunks_$${round}_drc.rpt $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) \
-				run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_5_trunks_$${round}_route \
-				|| exit 1; \
-		fi; \
-		for antenna in $(ANTENNA_ROUNDS); do \
-			ANTENNA_ROUND=$${round}_$$antenna ROUTE_ANTENNAS_INPUT=5_route.odb ROUTE_ANTENNAS_SDC=5_route.sdc \
-				ROUTE_ANTENNAS_OUTPUT=5_route_repaired.odb $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run \
-				RUN_SCRIPT=$(CURDIR)/flow/route_antennas.tcl RUN_LOG_NAME_STEM=5_6_antennas_$${round}_$$antenna \
-				|| exit 1; \
-			test -f $(ROUTE_RESULTS)/5_route_repaired.odb || break; \
-			TRUNK_ROUTE_INPUT=5_route_repaired.odb TRUNK_ROUTE_OUTPUT=5_6_trunks_$${round}_$$antenna.odb \
-				$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl \
-				RUN_LOG_NAME_STEM=5_6_trunks_$${round}_$$antenna || exit 1; \
-			DETAIL_ROUTE_INPUT=5_route_repaired.odb DETAIL_ROUTE_TRUNKS=5_6_trunks_$${round}_$$antenna.odb \
-				DETAIL_ROUTE_SDC=5_route.sdc DETAIL_ROUTE_OUTPUT=5_route.odb \
-				DETAIL_ROUTE_DRC=5_6_antennas_$${round}_$${antenna}_drc.rpt $(ROUTE_ORFS) \
-				NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl \
-				RUN_LOG_NAME_STEM=5_6_antennas_$${round}_$${antenna}_route || exit 1; \
-		done; \
-		$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_7_eco_fill_$$round || exit 1; \
+		$(MAKE) --no-print-directory flow-eco-round ROUND=$$round || exit 1; \
 	done
+
+# One round ROUND: extraction and the round's script (ECO_SCRIPT), then its routes. A functional ECO runs its
+# own script first and then only the routes (eco/eco.mk).
+ECO_SCRIPT ?= $(CURDIR)/flow/eco.tcl
+.PHONY: flow-eco-round flow-eco-route
+flow-eco-round:
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$(ROUND)
+	ECO_ROUND=$(ROUND) $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(ECO_SCRIPT) \
+		RUN_LOG_NAME_STEM=5_4_eco_$(ROUND)
+	$(MAKE) --no-print-directory flow-eco-route ROUND=$(ROUND)
+
+# The trunk nets that the round changed, routed again by themselves and then the block around them; the
+# antenna rounds; the fillers
+flow-eco-route:
+	rm -f $(ROUTE_RESULTS)/5_route_trunks_input.odb
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trunks.tcl RUN_LOG_NAME_STEM=5_5_trunks_$(ROUND)
+	if test -f $(ROUTE_RESULTS)/5_route_trunks_input.odb; then \
+		TRUNK_ROUTE_INPUT=5_route_trunks_input.odb TRUNK_ROUTE_OUTPUT=5_5_trunks_$(ROUND).odb \
+			$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl \
+			RUN_LOG_NAME_STEM=5_5_trunks_$(ROUND)_alone || exit 1; \
+		DETAIL_ROUTE_INPUT=5_route_trunks_input.odb DETAIL_ROUTE_TRUNKS=5_5_trunks_$(ROUND).odb \
+			DETAIL_ROUTE_SDC=5_route.sdc DETAIL_ROUTE_OUTPUT=5_route.odb \
+			DETAIL_ROUTE_DRC=5_5_trunks_$(ROUND)_drc.rpt $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) \
+			run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_5_trunks_$(ROUND)_route \
+			|| exit 1; \
+	fi
+	for antenna in $(ANTENNA_ROUNDS); do \
+		ANTENNA_ROUND=$(ROUND)_$$antenna ROUTE_ANTENNAS_INPUT=5_route.odb ROUTE_ANTENNAS_SDC=5_route.sdc \
+			ROUTE_ANTENNAS_OUTPUT=5_route_repaired.odb $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run \
+			RUN_SCRIPT=$(CURDIR)/flow/route_antennas.tcl RUN_LOG_NAME_STEM=5_6_antennas_$(ROUND)_$$antenna \
+			|| exit 1; \
+		test -f $(ROUTE_RESULTS)/5_route_repaired.odb || break; \
+		TRUNK_ROUTE_INPUT=5_route_repaired.odb TRUNK_ROUTE_OUTPUT=5_6_trunks_$(ROUND)_$$antenna.odb \
+			$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl \
+			RUN_LOG_NAME_STEM=5_6_trunks_$(ROUND)_$$antenna || exit 1; \
+		DETAIL_ROUTE_INPUT=5_route_repaired.odb DETAIL_ROUTE_TRUNKS=5_6_trunks_$(ROUND)_$$antenna.odb \
+			DETAIL_ROUTE_SDC=5_route.sdc DETAIL_ROUTE_OUTPUT=5_route.odb \
+			DETAIL_ROUTE_DRC=5_6_antennas_$(ROUND)_$${antenna}_drc.rpt $(ROUTE_ORFS) \
+			NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl \
+			RUN_LOG_NAME_STEM=5_6_antennas_$(ROUND)_$${antenna}_route || exit 1; \
+	done
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_7_eco_fill_$(ROUND)
 
 flow-finish:
 	$(ROUTE_ORFS) do-finish do-gds

@@ -1,0 +1,50 @@
+# Layout of revision 2, a functional ECO on Release 1.7's final database (included from the top Makefile)
+
+REV2_VARIANT = $(ROUTE_ARRANGEMENT)_rev2
+REV2_SYNTH = $(FLOW_RESULTS)/rev2_synth
+REV2_RESULTS = $(FLOW_RESULTS)/$(REV2_VARIANT)
+REV2_REPORTS = $(FLOW_REPORTS)/$(REV2_VARIANT)
+REV2_LOGS = $(FLOW_WORK)/logs/sky130hd/$(FLOW_DESIGN)/$(REV2_VARIANT)
+BASE_RESULTS = $(FLOW_RESULTS)/$(ROUTE_ARRANGEMENT)_final
+REV2_ORFS = $(ROUTE_ORFS) FLOW_VARIANT=$(REV2_VARIANT)
+
+.PHONY: eco-rev2-synth eco-rev2 eco-rev2-patch eco-rev2-repair eco-rev2-finish eco-rev2-image
+
+# Synthesis of the patched copy with the same script and settings as Release 1.7's
+eco-rev2-synth: eco-rev2-tree grade flow-lef flow-lib
+	$(ORFS) FLOW_VARIANT=rev2_synth VERILOG_FILES="$$(ls $(REV2_TREE)/rtl/*.v | sort | tr '\n' ' ')" synth
+
+# The whole ECO from Release 1.7's final database: the functional patch and its routes, one repair round
+# with extracted parasitics, then the finish and GDS
+eco-rev2: eco-rev2-synth
+	rm -rf $(REV2_RESULTS) $(REV2_REPORTS) $(REV2_LOGS)
+	$(MAKE) --no-print-directory eco-rev2-patch
+	$(MAKE) --no-print-directory eco-rev2-repair
+	$(MAKE) --no-print-directory eco-rev2-finish
+
+# Copy the changed registers' cones into the start database, sweep the dead gates, place and route the
+# changed nets (eco/function_patch.tcl); then the routes of a round: trunks, antennas, fill
+eco-rev2-patch:
+	mkdir -p $(REV2_RESULTS)
+	ECO_START_ODB=$(BASE_RESULTS)/6_final.odb ECO_START_SDC=$(BASE_RESULTS)/6_final.sdc \
+		ECO_START_NETLIST=$(FLOW_RESULTS)/synth/1_2_yosys.v ECO_NETLIST=$(REV2_SYNTH)/1_2_yosys.v \
+		ECO_REGISTERS=$(CURDIR)/eco/rev2_registers.txt \
+		$(REV2_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/eco/function_patch.tcl \
+		RUN_LOG_NAME_STEM=5_4_function_patch
+	$(MAKE) --no-print-directory flow-eco-route ROUTE_VARIANT=$(REV2_VARIANT) ROUND=0
+
+# One repair round (design rules, setup, hold) with the flow's extraction, every start cell kept in place
+eco-rev2-repair:
+	$(MAKE) --no-print-directory flow-eco-round ROUTE_VARIANT=$(REV2_VARIANT) ROUND=1 \
+		ECO_SCRIPT=$(CURDIR)/eco/repair.tcl
+
+eco-rev2-finish:
+	$(MAKE) --no-print-directory flow-finish ROUTE_VARIANT=$(REV2_VARIANT)
+	$(MAKE) --no-print-directory eco-rev2-image
+
+# Picture of the ECO's cells on the routed layout, for the run records
+eco-rev2-image:
+	CHECK_ODB=$(REV2_RESULTS)/6_final.odb ECO_START_ODB=$(BASE_RESULTS)/6_final.odb ECO_CELLS=$(REV2_REPORTS)/eco_cells.txt \
+		openroad -no_init -threads 2 -exit eco/eco_cells.tcl
+	$(FLOW_PYTHON) eco/eco_image.py $(REV2_RESULTS)/6_final.gds $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
+		$(REV2_REPORTS)/eco_cells.txt runs/eco/rev2_cells.png
