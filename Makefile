@@ -85,6 +85,7 @@ synth: grade flow-synth
 include flow/flow.mk
 include flow/ci_place.mk
 include eco/eco.mk
+include eco/layout.mk
 
 # The project's own layout checks (not in CI: they read the layout flow's databases)
 # ODB names the database, for example build/flow/results/sky130hd/baq_rc/bands_final/6_final.odb
@@ -145,21 +146,22 @@ time-handoff-views:
 
 # The own checks on the final layout, with the flow's extracted parasitics for the clock tree, and the
 # floorplan check (keep-out, pins, outline) on it
-FINAL_ODB = $(ROUTE_RESULTS)/6_final.odb
+FINAL_ODB = $(LAYOUT_RESULTS)/6_final.odb
 .PHONY: layout-checks
 layout-checks:
 	status=0; \
 	$(PYTHON) scripts/scan_flush.py $(FINAL_ODB) --report $(FLOW_REPORTS)/$(ROUTE_ARRANGEMENT)/scan_chains.txt || status=1; \
 	CHECK_ODB=$(FINAL_ODB) openroad -no_init -threads 2 -exit scripts/check_clock_gates.tcl || status=1; \
-	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(ROUTE_RESULTS)/6_final.spef openroad -no_init -threads 2 -exit \
+	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(LAYOUT_RESULTS)/6_final.spef openroad -no_init -threads 2 -exit \
 		scripts/check_clock_tree.tcl || status=1; \
 	CHECK_ODB=$(FINAL_ODB) openroad -no_init -threads 2 -exit scripts/report_clock_trunks.tcl || status=1; \
 	CHECK_ODB=$(FINAL_ODB) CHECK_CONFIG=flow/config.mk openroad -threads 1 -no_init -exit \
 		scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
-# The whole sign-off from a clean checkout: the layout to GDS with its repair round on the routed database,
-# the hand-off views, sign-off's run with its record, then the own checks. It fails when any of them fails.
+# The whole sign-off from a clean checkout: Release 1.7's layout to GDS with its repair round on the routed
+# database, its hand-off views, sign-off's run with its record and the own checks; then revision 2, the
+# functional ECO on that final database (eco/layout.mk), with the same. It fails when any of them fails.
 # Placement runs at eight threads, routing at the counts of flow/flow.mk.
 PLACE_CORES = 8
 .PHONY: layout signoff own-checks
@@ -170,22 +172,26 @@ layout: grade flow-synth
 own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
-	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory xprop$(if $(filter 1,$(REVISION)),,-rev2) || status=1; \
 	$(MAKE) --no-print-directory handoff-checks || status=1; \
 	$(MAKE) --no-print-directory flow-check-wire-test || status=1; \
 	exit $$status
 
 signoff: layout
-	$(MAKE) --no-print-directory signoff-layout
+	status=0; \
+	$(MAKE) --no-print-directory signoff-layout REVISION=1 || status=1; \
+	$(MAKE) --no-print-directory eco-rev2 || exit 1; \
+	$(MAKE) --no-print-directory signoff-layout REVISION=2 || status=1; \
+	exit $$status
 
-# Sign-off, hand-off views and own checks of the layout in build/. The hand-off views are written while
-# sign-off runs, since sign-off reads only the flow's final files.
+# Sign-off, hand-off views and own checks of one revision's layout in build/ (REVISION, flow/flow.mk). The
+# hand-off views are written while sign-off runs, since sign-off reads only the flow's final files.
 .PHONY: signoff-layout
 signoff-layout:
 	status=0; \
-	$(MAKE) --no-print-directory handoff > build/handoff.log 2>&1 & handoff=$$!; \
-	$(SIGNOFF) run $(CONFIG) --record || status=1; \
-	wait $$handoff || { status=1; cat build/handoff.log; }; \
+	$(MAKE) --no-print-directory handoff > build/handoff_rev$(REVISION).log 2>&1 & handoff=$$!; \
+	$(SIGNOFF) run $(LAYOUT_CONFIG) --record || status=1; \
+	wait $$handoff || { status=1; cat build/handoff_rev$(REVISION).log; }; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -12,7 +12,7 @@ REV2_ORFS = $(ROUTE_ORFS) FLOW_VARIANT=$(REV2_VARIANT)
 
 # Synthesis of the patched copy with the same script and settings as Release 1.7's
 eco-rev2-synth: eco-rev2-tree grade flow-lef flow-lib
-	$(ORFS) FLOW_VARIANT=rev2_synth VERILOG_FILES="$$(ls $(REV2_TREE)/rtl/*.v | sort | tr '\n' ' ')" synth
+	$(ORFS) FLOW_VARIANT=rev2_synth VERILOG_FILES="$$(ls $(CURDIR)/$(REV2_TREE)/rtl/*.v | sort | tr '\n' ' ')" synth
 
 # The whole ECO from Release 1.7's final database: the functional patch and its routes, one repair round
 # with extracted parasitics, then the finish and GDS
@@ -26,6 +26,7 @@ eco-rev2: eco-rev2-synth
 # changed nets (eco/function_patch.tcl); then the routes of a round: trunks, antennas, fill
 eco-rev2-patch:
 	mkdir -p $(REV2_RESULTS)
+	cp -p $(REV2_SYNTH)/1_* $(REV2_RESULTS)/
 	ECO_START_ODB=$(BASE_RESULTS)/6_final.odb ECO_START_SDC=$(BASE_RESULTS)/6_final.sdc \
 		ECO_START_NETLIST=$(FLOW_RESULTS)/synth/1_2_yosys.v ECO_NETLIST=$(REV2_SYNTH)/1_2_yosys.v \
 		ECO_REGISTERS=$(CURDIR)/eco/rev2_registers.txt \

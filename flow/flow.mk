@@ -82,10 +82,10 @@ flow-check-test:
 .PHONY: flow-check-wire-test
 flow-check-wire-test:
 	mkdir -p $(FLOW_CHECK_TEST)
-	SOURCE_ODB=$(ROUTE_RESULTS)/6_final.odb BAD_ODB=$(FLOW_CHECK_TEST)/keepout_wire.odb BAD_KIND=wire \
+	SOURCE_ODB=$(LAYOUT_RESULTS)/6_final.odb BAD_ODB=$(FLOW_CHECK_TEST)/keepout_wire.odb BAD_KIND=wire \
 		openroad -threads 1 -no_init -exit scripts/check_floorplan_test.tcl
 	if CHECK_ODB=$(FLOW_CHECK_TEST)/keepout_wire.odb CHECK_CONFIG=flow/config.mk \
-		CHECK_NETLIST=$(ROUTE_RESULTS)/1_2_yosys.v \
+		CHECK_NETLIST=$(LAYOUT_RESULTS)/1_2_yosys.v \
 		openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl > $(FLOW_CHECK_TEST)/wire_check.log; then \
 		echo "flow-check-wire-test: the check passed a wire in the keep-out"; exit 1; fi
 	grep "FAIL keepout_wiring" $(FLOW_CHECK_TEST)/wire_check.log
@@ -111,6 +111,14 @@ ROUTE_REPORTS = $(FLOW_WORK)/reports/sky130hd/$(FLOW_DESIGN)/$(ROUTE_VARIANT)
 ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ROUTE_CORES) DESIGN_NICKNAME=$(FLOW_DESIGN) \
 	ARRANGEMENT=$(ROUTE_ARRANGEMENT) FLOW_VARIANT=$(ROUTE_VARIANT)
+
+# The layout that sign-off, the own checks and the hand-off views read: revision 2 (the functional ECO of
+# eco/layout.mk) unless REVISION=1 names Release 1.7's
+REVISION ?= 2
+LAYOUT_VARIANT = $(ROUTE_ARRANGEMENT)_$(if $(filter 1,$(REVISION)),final,rev2)
+LAYOUT_RESULTS = $(FLOW_WORK)/results/sky130hd/$(FLOW_DESIGN)/$(LAYOUT_VARIANT)
+LAYOUT_REPORTS = $(FLOW_WORK)/reports/sky130hd/$(FLOW_DESIGN)/$(LAYOUT_VARIANT)
+LAYOUT_CONFIG = signoff/baq_rc$(if $(filter 1,$(REVISION)),,_rev2).toml
 
 .PHONY: flow-route flow-route-start flow-cts flow-grt flow-detail-route flow-finish
 
@@ -239,12 +247,12 @@ flow-route-image:
 # the reports; the second, without the SDC's driving cells, writes the delays with the long-life derates
 # built in as annotated delays, checks them port by port against set_timing_derate, and writes the Liberty
 # view from them.
-HANDOFF_DIR = $(CURDIR)/build/handoff
-HANDOFF_REPORTS = $(ROUTE_REPORTS)/final
+HANDOFF_DIR = $(CURDIR)/build/handoff$(if $(filter 1,$(REVISION)),_rev1)
+HANDOFF_REPORTS = $(LAYOUT_REPORTS)/final
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_ENV = FLOW_DIR=$(CURDIR)/flow GRADE_DIR=$(GRADE_WORK) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	FUNC_SDC_FILE=$(CURDIR)/constraints/baq_rc_func.sdc CONSTRAINTS_DIR=$(CURDIR)/constraints \
-	VIEW_ODB=$(ROUTE_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) VIEW_REPORT_DIR=$(HANDOFF_REPORTS) \
+	VIEW_ODB=$(LAYOUT_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) VIEW_REPORT_DIR=$(HANDOFF_REPORTS) \
 	VIEW_WORK=$(CURDIR)/build/handoff_work
 
 .PHONY: handoff handoff-block $(addprefix handoff-,$(HANDOFF_CORNERS))
@@ -255,7 +263,7 @@ handoff: handoff-block $(addprefix handoff-,$(HANDOFF_CORNERS))
 # SPEF names, and the LEF abstract with the keep-out open below met4
 handoff-block:
 	mkdir -p $(HANDOFF_DIR)
-	cp $(ROUTE_RESULTS)/6_final.gds $(HANDOFF_DIR)/baq_rc.gds
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/baq_rc.gds
 	$(VIEW_ENV) openroad -threads 1 -no_init -exit flow/block_views.tcl
 
 # The abstract leaves the keep-out open below met4 and keeps every pin on its edge, and the SDCs name no file
