@@ -1,0 +1,100 @@
+# Repair round of revision 2 on its routed database
+#
+# One round of design-rule, setup and hold repair with the flow's extracted parasitics
+# (flow/eco_extract.tcl), after the functional patch. The cells of the start database (Release 1.7's final
+# layout) are kept: they are neither resized nor moved, so that the repair works on the patch's own cells
+# and the buffers it adds. The input is kept as 5_route_before_eco.odb, which flow/eco_trunks.tcl reads next;
+# the result is written as 5_route.odb again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/common.tcl
+source [file join [file dirname [file normalize [info script]]] eco_steps.tcl]
+
+foreach variable {ECO_START_ODB} {
+  if {![info exists ::env($variable)] || ![file isfile $::env($variable)]} {
+    utl::error FLW 950 "repair: $variable does not name a file"
+  }
+}
+
+load_design 5_route.odb 5_route.sdc
+write_db $::env(RESULTS_DIR)/5_route_before_eco.odb
+source $::env(FLOW_DIR)/place_settings.tcl
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Read the names of the start database's cells
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO_START_ODB)
+set start_names [dict create]
+foreach inst [[[$start_db getChip] getBlock] getInsts] {
+  dict set start_names [$inst getName] 1
+}
+odb::dbDatabase_destroy $start_db
+
+# Keep every start cell from the resizer; the marks are lifted again before the database is written
+set kept {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+puts "repair: [dict size $start_names] start cells, [llength $kept] of them marked dont-touch for the round"
+
+proc report_state {stage} {
+  puts "repair: $stage"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# Parasitics: a placement estimate on every net, replaced by the extraction wherever the SPEF has the net, so
+# that nets that the repair makes are estimated from placement
+remove_fillers
+set before [eco_record]
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set spef $::env(RESULTS_DIR)/5_route_eco_$corner.spef
+  if {![file isfile $spef]} {
+    utl::error FLW 951 "repair: no parasitics $spef; run flow/eco_extract.tcl first"
+  }
+  read_spef -corner $corner $spef
+}
+report_state "before the repair, extracted"
+
+# Repair design rules, then setup with the margin of flow/eco.tcl, then hold; delay cells serve hold alone
+set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__clkdly*}]
+if {![llength $delay_cells]} {
+  utl::error FLW 952 "repair: no delay cells found in the libraries"
+}
+set_dont_use $delay_cells
+repair_design_helper
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_state "after the repair, new and changed nets estimated from placement"
+
+# Legalize the new and resized cells with every start cell locked, then route what changed
+set moved [eco_legalize $before]
+set rerouted [eco_remove_changed_wires $before]
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists [dict get $before cells] [$inst getName]]} {
+    incr added
+  }
+}
+puts "repair: $added cells added, $moved new cells moved by the legalizer, wires of [llength $rerouted] nets removed"
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+set markers [eco_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+puts "repair: the router left $markers violations"
+if {$markers} {
+  utl::error FLW 953 "repair: the detailed route left $markers violations ($::env(REPORTS_DIR)/5_4_eco_drc.rpt)"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
