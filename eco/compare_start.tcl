@@ -97,6 +97,32 @@ puts "compare_start: [expr {$kept + [llength $removed]}] start cells and $filler
   moved, [llength $resized] resized, [llength $removed] removed; [llength $added] added; $result_fillers fillers in the result"
 puts "compare_start: signal nets: $rewired with another wire ($rewired_trunks trunk nets), $new_nets new,\
   $gone_nets removed"
+# Write the added, resized and moved cells with their boxes in microns, for the picture of eco/eco_image.py
+if {[info exists ::env(COMPARE_LIST)]} {
+  set listing [open $::env(COMPARE_LIST) w]
+  foreach inst [$result getInsts] {
+    set other [$start findInst [$inst getName]]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    } elseif {$other == "NULL"} {
+      set kind added
+    } elseif {[[$other getMaster] getName] ne [[$inst getMaster] getName]} {
+      set kind resized
+    } elseif {[$other getLocation] ne [$inst getLocation]} {
+      set kind moved
+    } else {
+      continue
+    }
+    set dbu [$result getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    puts $listing [format "%s %s %s %.3f %.3f %.3f %.3f" $kind [$inst getName] [[$inst getMaster] getName] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+  close $listing
+  puts "compare_start: cell list written to $::env(COMPARE_LIST)"
+}
+
 if {[llength $moved]} {
   utl::error FLW 951 "compare_start: [llength $moved] start cells moved, first [lindex $moved 0]"
 }

@@ -17,7 +17,7 @@ MARKED = {"added", "resized", "moved"}
 
 
 def read_cells(path):
-    """Centres of the cells that the ECO changed, from eco/eco_cells.tcl's list."""
+    """Centres of the cells that the ECO changed, from the list of eco/compare_start.tcl."""
     centres = []
     with open(path) as listing:
         for number, line in enumerate(listing, 1):

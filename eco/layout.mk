@@ -22,30 +22,36 @@ eco-rev2: eco-rev2-synth
 	$(MAKE) --no-print-directory eco-rev2-repair
 	$(MAKE) --no-print-directory eco-rev2-finish
 
-# Copy the changed registers' cones into the start database, sweep the dead gates, place and route the
-# changed nets (eco/function_patch.tcl); then the routes of a round: trunks, antennas, fill
+# Find the registers that the patch changes by proof and write their cones from the patched netlist
+# (eco/cones.py); copy the cones into the start database, sweep the dead gates, place and route the changed
+# nets (eco/function_patch.tcl); then the routes of a round: trunks, antennas, fill
+REV2_PATCH = $(CURDIR)/build/eco/rev2_patch.json
+REV2_LIBERTY = $(GRADE_WORK)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(foreach sram,$(SRAM_NAMES),$(GRADE_WORK)/$(sram)__ss_100C_1v60.lib)
 eco-rev2-patch:
 	mkdir -p $(REV2_RESULTS)
 	cp -p $(REV2_SYNTH)/1_* $(REV2_RESULTS)/
-	ECO_START_ODB=$(BASE_RESULTS)/6_final.odb ECO_START_SDC=$(BASE_RESULTS)/6_final.sdc \
-		ECO_START_NETLIST=$(FLOW_RESULTS)/synth/1_2_yosys.v ECO_NETLIST=$(REV2_SYNTH)/1_2_yosys.v \
-		ECO_REGISTERS=$(CURDIR)/eco/rev2_registers.txt \
-		$(REV2_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/eco/function_patch.tcl \
-		RUN_LOG_NAME_STEM=5_4_function_patch
+	$(PYTHON) eco/cones.py --old $(FLOW_RESULTS)/synth/1_2_yosys.v --new $(REV2_SYNTH)/1_2_yosys.v \
+		--liberty $(REV2_LIBERTY) --work build/eco/rev2_cones --out $(REV2_PATCH)
+	ECO_PATCH=$(REV2_PATCH) ECO_START=$(BASE_RESULTS)/6_final.odb $(REV2_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) \
+		run RUN_SCRIPT=$(CURDIR)/eco/function_patch.tcl RUN_LOG_NAME_STEM=5_0_function_patch
 	$(MAKE) --no-print-directory flow-eco-route ROUTE_VARIANT=$(REV2_VARIANT) ROUND=0
 
 # One repair round (design rules, setup, hold) with the flow's extraction, every start cell kept in place
 eco-rev2-repair:
 	$(MAKE) --no-print-directory flow-eco-round ROUTE_VARIANT=$(REV2_VARIANT) ROUND=1 \
-		ECO_SCRIPT=$(CURDIR)/eco/repair.tcl
+		ECO_SCRIPT=$(CURDIR)/eco/repair.tcl ECO_START=$(BASE_RESULTS)/6_final.odb
 
 eco-rev2-finish:
 	$(MAKE) --no-print-directory flow-finish ROUTE_VARIANT=$(REV2_VARIANT)
 	$(MAKE) --no-print-directory eco-rev2-image
 
-# Picture of the ECO's cells on the routed layout, for the run records
+# The start cells that the ECO removed, resized or moved (it stops on a moved one), and a picture of the
+# ECO's cells on the routed layout for the run records
 eco-rev2-image:
-	CHECK_ODB=$(REV2_RESULTS)/6_final.odb ECO_START_ODB=$(BASE_RESULTS)/6_final.odb ECO_CELLS=$(REV2_REPORTS)/eco_cells.txt \
-		openroad -no_init -threads 2 -exit eco/eco_cells.tcl
+	mkdir -p $(REV2_REPORTS)
+	set -o pipefail; COMPARE_START=$(BASE_RESULTS)/6_final.odb COMPARE_RESULT=$(REV2_RESULTS)/6_final.odb \
+		COMPARE_LIST=$(REV2_REPORTS)/eco_cells.txt openroad -no_init -threads 2 -exit eco/compare_start.tcl \
+		| tee $(REV2_REPORTS)/compare_start.txt
 	$(FLOW_PYTHON) eco/eco_image.py $(REV2_RESULTS)/6_final.gds $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
 		$(REV2_REPORTS)/eco_cells.txt runs/eco/rev2_cells.png

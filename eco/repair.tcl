@@ -10,7 +10,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common.tcl
 source [file join [file dirname [file normalize [info script]]] eco_steps.tcl]
 
-foreach variable {ECO_START_ODB} {
+foreach variable {ECO_START} {
   if {![info exists ::env($variable)] || ![file isfile $::env($variable)]} {
     utl::error FLW 950 "repair: $variable does not name a file"
   }
@@ -25,7 +25,7 @@ set block [ord::get_db_block]
 
 # Read the names of the start database's cells
 set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $::env(ECO_START_ODB)
+odb::read_db $start_db $::env(ECO_START)
 set start_names [dict create]
 foreach inst [[[$start_db getChip] getBlock] getInsts] {
   dict set start_names [$inst getName] 1
