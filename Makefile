@@ -35,12 +35,12 @@ model-test:
 route-paths-test:
 	openroad -no_init -exit tests/checks/route_paths_test.tcl
 
-# The committed bench vectors equal a fresh output of their generator (tests/cases/xprop holds the
-# four-state simulation's bad input, which is written by hand)
+# The committed bench vectors equal a fresh output of their generator (tests/cases/xprop, flow_stops and eco
+# hold bad inputs of the checks, which are written by hand)
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -x xprop -x flow_stops tests/cases build/cases
+	diff -r -x xprop -x flow_stops -x eco tests/cases build/cases
 
 # Long-life grade Liberty views, with the check that rejects a loosened limit
 grade: build/grade/grade.txt

@@ -304,6 +304,28 @@ patch, ``eco/rev2.patch``. ``make eco-rev2-tree`` applies it to a copy of the co
 ``malformed`` run of the patched bench and the patched AHB unit bench test both registers
 (:doc:`design_review`, E3).
 
+The layout ECO (``make eco-rev2``, ``eco/layout.mk``) runs on a copy of Release 1.7's final database:
+
+1. ``eco/cones.py`` synthesizes nothing itself. It compares every register, SRAM and output-port input of the
+   patched netlist with that of Release 1.7's netlist by proof, with cone inputs matched by name, and writes
+   the fan-in cones of the inputs that differ. Any point that the proof cannot decide stops the ECO.
+2. ``eco/function_patch.tcl`` stops, naming the register, if a register of the patched netlist has no
+   instance of that name in the database. It then disconnects the changed data pins, sweeps the gates left
+   without a load, copies the cones, and joins each cone input to the net that a swept gate read, or to the
+   net of the source's buffer tree nearest the changed registers. The new cells are placed on free sites
+   beside their registers and legalized with every start cell locked, and the changed nets are routed with
+   the clock-trunk wires held.
+3. The round's routes follow as in Release 1.7's repair rounds: trunk nets, up to five antenna rounds, fill.
+4. ``eco/repair.tcl`` runs one repair round (design rules, setup with 0.05 ns margin, hold) on the flow's
+   extraction, with every start cell kept from the resizer and locked, and routes what it changed; the
+   round's routes follow again, then the finish and GDS.
+
+The ECO's own goals in ``signoff/baq_rc_rev2.toml`` follow from the size of the patch. The cones of the 18
+changed registers (``drop_count[15:0]``, ``hrdata[1:0]``) hold 107 cells and replace 65 gates, and 169 nets
+change. At most 214 cells may be added (the cones, and as many again for repair buffers, antenna diodes and
+sizing), no start cell may move, and at most 400 nets may be routed again (the patch's own, and the nets
+that the router moves beside them and that the repair round changes).
+
 Unit interfaces
 ---------------
 

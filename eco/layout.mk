@@ -55,3 +55,37 @@ eco-rev2-image:
 		| tee $(REV2_REPORTS)/compare_start.txt
 	$(FLOW_PYTHON) eco/eco_image.py $(REV2_RESULTS)/6_final.gds $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
 		$(REV2_REPORTS)/eco_cells.txt runs/eco/rev2_cells.png
+
+# The functional patch must stop, naming the register, on revision 2 with drop_count's hold coded as an
+# enable (tests/cases/eco/rev2_enable.patch): synthesis names those registers $_DFFE_PN0P_, which Release
+# 1.7's database lacks. The patched copy is synthesized in a build folder of its own.
+ENABLE_WORK = build/eco/rev2_enable
+.PHONY: test-eco-stop test-eco-compare
+test-eco-stop:
+	rm -rf $(ENABLE_WORK)
+	mkdir -p $(ENABLE_WORK)/tree
+	set -o pipefail; git archive HEAD | tar -x -C $(ENABLE_WORK)/tree
+	patch -p1 --fuzz=0 -d $(ENABLE_WORK)/tree < tests/cases/eco/rev2_enable.patch
+	$(MAKE) --no-print-directory -C $(ENABLE_WORK)/tree synth
+	$(PYTHON) eco/cones.py --old $(FLOW_RESULTS)/synth/1_2_yosys.v \
+		--new $(ENABLE_WORK)/tree/build/flow/results/sky130hd/baq_rc/synth/1_2_yosys.v \
+		--liberty $(REV2_LIBERTY) --work $(ENABLE_WORK)/cones --out $(CURDIR)/$(ENABLE_WORK)/patch.json
+	if ECO_PATCH=$(CURDIR)/$(ENABLE_WORK)/patch.json ECO_START=$(BASE_RESULTS)/6_final.odb \
+		$(ROUTE_ORFS) FLOW_VARIANT=$(ROUTE_ARRANGEMENT)_rev2_enable run \
+		RUN_SCRIPT=$(CURDIR)/eco/function_patch.tcl RUN_LOG_NAME_STEM=5_0_function_patch \
+		> $(ENABLE_WORK)/function_patch.log 2>&1; then \
+		echo "test-eco-stop: the functional patch went on with registers that the database lacks"; exit 1; fi
+	grep 'FLW-0941.*drop_count\[0\]\$$_DFFE_PN0P_' $(ENABLE_WORK)/function_patch.log
+	echo "test-eco-stop: the functional patch stopped on the enable register, as it must"
+
+# The comparison with the start database must stop on a copy of revision 2's final layout with one start
+# cell moved by a site (tests/checks/eco_moved_cell.tcl)
+test-eco-compare:
+	mkdir -p build/eco/compare_test
+	SOURCE_ODB=$(REV2_RESULTS)/6_final.odb BAD_ODB=build/eco/compare_test/moved.odb \
+		openroad -no_init -threads 1 -exit tests/checks/eco_moved_cell.tcl
+	if COMPARE_START=$(BASE_RESULTS)/6_final.odb COMPARE_RESULT=build/eco/compare_test/moved.odb \
+		openroad -no_init -threads 1 -exit eco/compare_start.tcl > build/eco/compare_test/compare.log 2>&1; then \
+		echo "test-eco-compare: the comparison passed a moved start cell"; exit 1; fi
+	grep 'FLW-0951' build/eco/compare_test/compare.log
+	echo "test-eco-compare: the comparison stopped on the moved start cell, as it must"
