@@ -32,7 +32,9 @@ foreach inst [[[$start_db getChip] getBlock] getInsts] {
 }
 odb::dbDatabase_destroy $start_db
 
-# Keep every start cell from the resizer; the marks are lifted again before the database is written
+# Keep every start cell from the resizer; the marks are lifted again before the database is written. The
+# fillers are taken out first, and placed again after the round's routes (flow/eco_fill.tcl).
+remove_fillers
 set kept {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_names [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -52,7 +54,6 @@ proc report_state {stage} {
 
 # Parasitics: a placement estimate on every net, replaced by the extraction wherever the SPEF has the net, so
 # that nets that the repair makes are estimated from placement
-remove_fillers
 set before [eco_record]
 global_route -start_incremental
 estimate_parasitics -placement
