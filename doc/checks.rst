@@ -434,7 +434,7 @@ Revision 2 targets
 ------------------
 
 Revision 2 (:doc:`specification`, *Revision 2*) is built and checked from a patched copy of the sources.
-Its targets are in ``eco/eco.mk``. The times are from one run each at commit 07c7443 on four cores
+Its targets are in ``eco/eco.mk``. The times are from one run each at commit 1950cee on four cores
 (``taskset``), with nothing else of the project running.
 
 .. list-table::
@@ -477,7 +477,7 @@ CI takes the ``bands`` arrangement through global placement in a variant of its 
 (``make flow-ci-place``, in ``flow/ci_place.mk``): the floorplan, held to the floorplan and scan targets
 as before (``make flow-floorplan-check``), then the flow's steps 3_1 to 3_3 with the hooks of
 ``flow/config.mk`` as ``make layout`` runs them. Global placement runs at four threads, so that it repeats
-exactly: the CI run of commit fe221cc and a run of the same steps with the same flow scripts in another
+exactly: the CI run of commit 4f4a9e3 and a run of the same steps with the same flow scripts in another
 checkout gave every one of the 112,491 instances the same place, orientation and cell. It took 12 min 38 s
 in that CI run and 11 min 21 s in the other, each on a machine with other jobs on it.
 
@@ -494,7 +494,7 @@ own items and on no other.
    * - stop
      - what it checks
      - how it fails
-     - bad input and the line it failed with (CI run of commit fe221cc)
+     - bad input and the line it failed with (CI run of commit 4f4a9e3)
    * - unconstrained endpoint
      - ``scripts/check_placed.tcl`` reads ``constraints/baq_rc_func.sdc`` and ``baq_rc_shift.sdc`` each in
        a session of its own, with the test controls held as sign-off holds them, and runs OpenSTA's
@@ -536,7 +536,7 @@ Two things are not judged on the placed database, because the flow does them lat
 - The flow joins the supply pins of the cells that global placement inserts (port buffers and the buffers
   of its timing repair) and of the dont-touch address predrivers only after the clock tree
   (``flow/cts_finish.tcl``) and before detailed routing (``flow/detail_route_settings.tcl``). On the placed
-  database of commit fe221cc, 9,056 cells, 356 of them dont-touch, have every supply pin open. The check
+  database of commit 4f4a9e3, 9,056 cells, 356 of them dont-touch, have every supply pin open. The check
   joins them in its own session as those steps do, with the block's connection rules of ``flow/pdn.tcl``
   and dont-touch released, and fails on any pin that no rule joins. It does not write the database. A macro
   with an open supply pin, or a cell with one supply pin open while others are joined, fails at once. A
@@ -544,7 +544,7 @@ Two things are not judged on the placed database, because the flow does them lat
 
 CI then runs sign-off's early run on the placed database (``make signoff-early-placed``, reports in
 ``build/signoff/early``), which also judges the taps, and fails when it fails. It replaces the early run on
-the synthesized netlist in CI, which stays as ``make signoff-early``. On commit fe221cc the placed run
+the synthesized netlist in CI, which stays as ``make signoff-early``. On commit 4f4a9e3 the placed run
 judged each of the 45 items of ``sdc``, ``constrained`` and ``exceptions`` that the netlist run judged,
 with the same result and the same figures (17,020 timed endpoints, 8 exceptions, 348 excepted endpoints),
 and the two tap items of ``placement`` besides, on 60,797 of the 60,816 cells that lie on a row. Neither

@@ -207,7 +207,7 @@ database is still to run:
   synthesis of the patched RTL is not run yet). The ECO script's stop and ``frozen`` are not run yet.
 - E2 and E4: not run yet. They are judged by sign-off on the ECO database (``signoff/baq_rc_rev2.toml``),
   whose ``[frozen]`` table and goals come with the layout ECO.
-- E3: handled. At commit 07c7443 the patched ``malformed`` run drops 65,528 one-word packets in 65,529
+- E3: handled. At commit 1950cee the patched ``malformed`` run drops 65,528 one-word packets in 65,529
   cycles, reads ``DROP_COUNT`` at 0xFFFE, at 0xFFFF after one more drop and at 0xFFFF after 1,000 more of
   both kinds, then decodes the case's last line bit-exact and reads ``ID`` as 0xBA0C0002.
   ``make signoff-function-rev2`` passes ``design``, ``bench``, ``coverage`` (lines 100%, branches 99.8%)

@@ -96,7 +96,7 @@ passed on the design as it stands; the run and commit are named.
      - ``malformed`` run with back-to-back one-word drops; step into 0xFFFF and ``LINE_COUNT`` wrap in the
        AHB unit bench
      - ``make signoff-function-rev2``, ``make unit-rev2``
-     - closed: both pass (commit 07c7443)
+     - closed: both pass (commit 1950cee)
    * - E4
      - Changed nets routed through the detailed-route step with the width patches
      - sign-off ``routing`` and ``drc``, clock-trunk report on the ECO database

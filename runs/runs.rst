@@ -639,7 +639,7 @@ since been removed from the tree is named with the commit that holds it as it ra
      - 515,259
      - ``signoff.rst``: SIGNOFF PASS (29 checks), 3 h 6 min; every own check passes, trunk report 0
        exceptions; Release 1.7
-   * - ``bands_rev2`` (c9ae280): the revision 2 functional patch on a copy of run N's final layout, patch and
+   * - ``bands_rev2`` (99ad5dd): the revision 2 functional patch on a copy of run N's final layout, patch and
        route only
      - functional patch, routed
      - +0.08 (flow's extraction, ss)
@@ -648,5 +648,5 @@ since been removed from the tree is named with the commit that holds it as it ra
      - -
      - 0 router markers
      - -
-     - ``route/rev2_function_patch.rst``: 18 registers patched, 107 cells added, 65 swept, 169 nets routed,
+     - ``eco/function_patch_trial.rst``: 18 registers patched, 107 cells added, 65 swept, 169 nets routed,
        0 start cells moved; 26 slew pins over the limit before any repair

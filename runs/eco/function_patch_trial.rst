@@ -1,7 +1,7 @@
 Revision 2 functional patch on Release 1.7
 ==========================================
 
-Run: the scripts of commit c9ae280 on copies of Release 1.7's run N (commit e8bd577), in the flow variant
+Run: the scripts of commit 99ad5dd on copies of Release 1.7's run N (commit e8bd577), in the flow variant
 ``bands_rev2`` at 8 threads. ``eco/cones.py`` compared Release 1.7's synthesized netlist with the netlist
 of the revision 2 RTL synthesized by the same script. ``eco/function_patch.tcl`` then patched
 ``bands_final/6_final.odb`` and wrote ``5_route.odb``. ``eco/compare_start.tcl`` compared the result with
