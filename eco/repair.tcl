@@ -32,8 +32,10 @@ foreach inst [[[$start_db getChip] getBlock] getInsts] {
 }
 odb::dbDatabase_destroy $start_db
 
-# Keep every start cell from the resizer; the marks are lifted again before the database is written. The
-# fillers are taken out first, and placed again after the round's routes (flow/eco_fill.tcl).
+# Keep every start cell from the resizer, and every net that no new cell touches from buffering; the marks
+# are lifted again before the database is written. With the start cells alone marked, repair_design tried to
+# buffer the loads of a start net whose loads it may not change, and stopped (RSZ-3006 on net26041 in the
+# first run). The fillers are taken out first, and placed again after the round's routes (flow/eco_fill.tcl).
 remove_fillers
 set kept {}
 foreach inst [$block getInsts] {
@@ -42,7 +44,25 @@ foreach inst [$block getInsts] {
     lappend kept $inst
   }
 }
-puts "repair: [dict size $start_names] start cells, [llength $kept] of them marked dont-touch for the round"
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_names [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {!$touched} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+puts "repair: [dict size $start_names] start cells, [llength $kept] of them marked dont-touch for the round;\
+  [llength $kept_nets] nets without a new cell marked dont-touch"
 
 proc report_state {stage} {
   puts "repair: $stage"
@@ -80,6 +100,12 @@ report_state "after the repair, new and changed nets estimated from placement"
 
 # Legalize the new and resized cells with every start cell locked, then route what changed
 set moved [eco_legalize $before]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 set rerouted [eco_remove_changed_wires $before]
 set added 0
 foreach inst [$block getInsts] {
@@ -88,9 +114,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "repair: $added cells added, $moved new cells moved by the legalizer, wires of [llength $rerouted] nets removed"
-foreach inst $kept {
-  $inst setDoNotTouch 0
-}
 set markers [eco_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 puts "repair: the router left $markers violations"
 if {$markers} {
