@@ -463,6 +463,28 @@ Its targets are in ``eco/eco.mk``. The times are from one run each at commit 195
      - the four-state reset simulation on the patched RTL
      - XPROP PASS in all 3 cases, 1 s
 
+The layout ECO's own stops have targets in ``eco/layout.mk``. They read Release 1.7's final database, so they
+run outside CI, beside ``test-checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - target
+     - what it does
+     - result
+   * - ``test-eco-stop``
+     - synthesizes a copy of the tree with ``tests/cases/eco/rev2_enable.patch`` (the hold of ``drop_count``
+       coded as an enable), runs ``eco/cones.py`` and ``eco/function_patch.tcl`` on Release 1.7's final
+       database, and passes only if the patch stops with FLW-0941 naming
+       ``u_tables.drop_count[0]$_DFFE_PN0P_``
+     - passes at commit 724c3a0 on run N's final database: the patch stopped on the first of 16 such
+       registers
+   * - ``test-eco-compare``
+     - moves one start cell of revision 2's final layout by a site (``tests/checks/eco_moved_cell.tcl``) and
+       passes only if ``eco/compare_start.tcl`` stops with FLW-0951
+     - see ``runs/eco/rev2.rst``
+
 Sign-off reads every path of a design JSON from the project's root and runs the bench there, so a copy of
 ``design.json`` inside the tree would name the released RTL. ``eco/rev2_design.py`` puts the tree's folder
 in front of the RTL, bench, model and constraint paths, and keeps the case folder of the root, which the
