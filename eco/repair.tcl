@@ -72,6 +72,52 @@ proc report_state {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
+# Give the new loads of each start net a buffer of their own at the net's driver, so that every start cell
+# drives the loads it was signed off with and one buffer pin. The patch joins a cone input that no swept gate
+# read to the nearest net of its source's buffer tree, which can lie far from the new cells: in the first
+# sign-off run of revision 2 the address decode that the hrdata[1:0] cones copy loaded the input buffers of
+# haddr[7:4] about 200 um from their start loads, and the start gate beside them (_83993_, a nor4_1) drove
+# 0.776 ns at ss, against 0.75 ns. Antenna diodes among the new loads move behind the buffer with them.
+set isolated 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver NULL
+  set start_loads 0
+  set new_loads {}
+  set new_gates 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[dict exists $start_names [$inst getName]]} {
+      incr start_loads
+    } else {
+      lappend new_loads $iterm
+      if {![eco_is_diode [$inst getMaster]]} {
+        incr new_gates
+      }
+    }
+  }
+  if {$driver == "NULL" || ![dict exists $start_names [[$driver getInst] getName]] || !$start_loads
+      || !$new_gates} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 954 "repair: no place for the driver of [$net getName]"
+  }
+  set pins [lmap iterm $new_loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_rev2_load_$isolated -net_name eco_rev2_load_net_$isolated
+  puts "repair: [llength $new_loads] new loads of [$net getName] ($new_gates gates) moved behind eco_rev2_load_$isolated"
+  incr isolated
+}
+puts "repair: $isolated start nets gave their new loads a buffer"
+
 # Parasitics: a placement estimate on every net, replaced by the extraction wherever the SPEF has the net, so
 # that nets that the repair makes are estimated from placement
 set before [eco_record]

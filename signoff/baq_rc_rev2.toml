@@ -13,8 +13,7 @@ gds = "build/flow/results/sky130hd/baq_rc/bands_rev2/6_final.gds"
 
 # The ECO starts from Release 1.7's final database and keeps its ports, pins, outline, placement and clock
 # tree. The gates listed are those of the old fan-in cones of drop_count and hrdata[1:0] that the patch left
-# without a load and swept (eco/function_patch.tcl, report 5_0_function_patch_swept.txt); the fillers are
-# taken out for the patch and the repair round and placed again around the new cells (flow/eco_fill.tcl).
+# without a load and swept (eco/function_patch.tcl, report 5_0_function_patch_swept.txt).
 [frozen]
 start = "build/flow/results/sky130hd/baq_rc/bands_final/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -28,9 +27,8 @@ except = [
   "_58850_", "_58851_", "_58852_", "_58853_", "_58854_", "_58855_", "_84150_", "_84151_",
   "_84152_", "_84155_", "_84156_", "_84157_", "_84158_", "place23028", "place23202", "place24963",
   "place24964",
-  "FILLER_*",
 ]
-reason = "swept gates of the replaced cones of drop_count and hrdata[1:0], and the fillers placed again around the new cells"
+reason = "swept gates of the replaced cones of drop_count and hrdata[1:0]"
 
 # Bounds from the size of the patch: its 107 cone cells, and as many again for the repair round's buffers,
 # antenna diodes and sizing; no start cell moves; the 169 nets that the patch changes, and a little over twice
