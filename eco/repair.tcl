@@ -79,6 +79,7 @@ proc report_state {stage} {
 # haddr[7:4] about 200 um from their start loads, and the start gate beside them (_83993_, a nor4_1) drove
 # 0.776 ns at ss, against 0.75 ns. Antenna diodes among the new loads move behind the buffer with them.
 set isolated 0
+eco_collect_occupied
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
     continue
@@ -109,11 +110,13 @@ foreach net [$block getNets] {
     utl::error FLW 954 "repair: no place for the driver of [$net getName]"
   }
   set pins [lmap iterm $new_loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-  set dbu [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pins \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_rev2_load_$isolated -net_name eco_rev2_load_net_$isolated
-  puts "repair: [llength $new_loads] new loads of [$net getName] ($new_gates gates) moved behind eco_rev2_load_$isolated"
+
+  # Place the buffer on the free site nearest the driver; the resizer's own place is off the site grid
+  set buffer [[[[lindex $new_loads 0] getNet] getFirstOutput] getInst]
+  eco_place_near $buffer [um $x] [um $y]
+  puts "repair: [llength $new_loads] new loads of [$net getName] ($new_gates gates) moved behind [$buffer getName]"
   incr isolated
 }
 puts "repair: $isolated start nets gave their new loads a buffer"
