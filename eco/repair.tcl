@@ -72,6 +72,10 @@ proc report_state {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
+# Record the cells and nets, from which the changed ones are found for legalization and routing
+set before [eco_record]
+global_route -start_incremental
+
 # Give the new loads of each start net a buffer of their own at the net's driver, so that every start cell
 # drives the loads it was signed off with and one buffer pin. The patch joins a cone input that no swept gate
 # read to the nearest net of its source's buffer tree, which can lie far from the new cells: in the first
@@ -123,8 +127,6 @@ puts "repair: $isolated start nets gave their new loads a buffer"
 
 # Parasitics: a placement estimate on every net, replaced by the extraction wherever the SPEF has the net, so
 # that nets that the repair makes are estimated from placement
-set before [eco_record]
-global_route -start_incremental
 estimate_parasitics -placement
 foreach corner {slow fast} {
   set spef $::env(RESULTS_DIR)/5_route_eco_$corner.spef
