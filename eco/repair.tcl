@@ -64,6 +64,11 @@ foreach net [$block getNets] {
 puts "repair: [dict size $start_names] start cells, [llength $kept] of them marked dont-touch for the round;\
   [llength $kept_nets] nets without a new cell marked dont-touch"
 
+proc cell_centre {inst} {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
 proc report_state {stage} {
   puts "repair: $stage"
   report_worst_slack -max
@@ -127,15 +132,93 @@ puts "repair: $isolated start nets gave their new loads a buffer"
 
 # Parasitics: a placement estimate on every net, replaced by the extraction wherever the SPEF has the net, so
 # that nets that the repair makes are estimated from placement
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  set spef $::env(RESULTS_DIR)/5_route_eco_$corner.spef
-  if {![file isfile $spef]} {
-    utl::error FLW 951 "repair: no parasitics $spef; run flow/eco_extract.tcl first"
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set spef $::env(RESULTS_DIR)/5_route_eco_$corner.spef
+    if {![file isfile $spef]} {
+      utl::error FLW 951 "repair: no parasitics $spef; run flow/eco_extract.tcl first"
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
 }
+read_parasitics
 report_state "before the repair, extracted"
+
+# Buffer the start nets near the new cells whose slew comes within 0.10 ns of the limit
+# The router moves start nets beside the nets it routes, and sign-off reads the moved ones higher than
+# this extraction: in the sign-off run of revision 2 after the first repair round, the net that _83993_ (a
+# nor4_1 beside the haddr input buffers) drives read 0.772 ns at ss, where this extraction had read 0.702 ns
+# before the round's route, and net26041 (place26042, a buf_2 beside drop_count) 0.751 ns. Each such net
+# gets a buffer at its driver, which then drives only the buffer; the start cells are only reconnected.
+set near_limit 0.65
+set reach 100.0
+set new_centres {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_names [$inst getName]] && [$inst isPlaced]} {
+    lappend new_centres [cell_centre $inst]
+  }
+}
+set_max_transition $near_limit [current_design]
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_4_eco_near_limit.txt
+set_max_transition 0.75 [current_design]
+set weak_nets [dict create]
+set file [open $::env(REPORTS_DIR)/5_4_eco_near_limit.txt]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^\s*(\S+)/(\S+)\s+0\.65\d*\s+(\d+\.\d+)} $line -> inst_name pin_name slew]} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst == "NULL"} {
+    utl::error FLW 955 "repair: no instance $inst_name of the slew report line '$line'"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] != "NULL"
+      || ![dict exists $start_names [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [cell_centre [$driver getInst]] x y
+  foreach centre $new_centres {
+    if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $reach} {
+      dict set weak_nets [$net getName] [list $net $driver $slew]
+      break
+    }
+  }
+}
+close $file
+set protected 0
+dict for {name item} $weak_nets {
+  lassign $item net driver slew
+  set marked {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] && [lsearch -exact $kept $inst] >= 0} {
+      $inst setDoNotTouch 0
+      lappend marked $inst
+    }
+  }
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets $name] \
+    -buffer_name eco_rev2_drive_$protected -net_name eco_rev2_drive_net_$protected
+  foreach inst $marked {
+    $inst setDoNotTouch 1
+  }
+  set buffer NULL
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm getInst] ne [$driver getInst]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  eco_place_near $buffer {*}[cell_centre [$driver getInst]]
+  puts "repair: $name ([format %.3f $slew] ns at [[$driver getInst] getName]) now driven by [$buffer getName]"
+  incr protected
+}
+puts "repair: $protected start nets within $reach um of a new cell and over $near_limit ns given a buffer at their driver"
+
+# Estimate and read the parasitics again after these edits, as before the first read
+read_parasitics
+report_state "after the driver buffers, extracted and estimated"
 
 # Repair design rules, then setup with the margin of flow/eco.tcl, then hold; delay cells serve hold alone
 set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__clkdly*}]
