@@ -168,7 +168,8 @@ foreach line [split [read $file] "\n"] {
   if {![regexp {^\s*(\S+)/(\S+)\s+0\.65\d*\s+(\d+\.\d+)} $line -> inst_name pin_name slew]} {
     continue
   }
-  set inst [$block findInst $inst_name]
+  # The report prints bus brackets bare, the database keeps them escaped
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
   if {$inst == "NULL"} {
     utl::error FLW 955 "repair: no instance $inst_name of the slew report line '$line'"
   }
