@@ -227,6 +227,11 @@ if {![llength $delay_cells]} {
   utl::error FLW 952 "repair: no delay cells found in the libraries"
 }
 set_dont_use $delay_cells
+
+# Repair slew with 20% margin: this extraction reads lower than sign-off's, which found a new cell at
+# 0.753 ns (eco_rev2_96224 into drop_count[15]) after a round that repaired to the limit itself. Only the
+# new cells and their nets are free, so the margin acts on them alone.
+set ::env(SLEW_MARGIN) 20
 repair_design_helper
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 unset_dont_use $delay_cells
