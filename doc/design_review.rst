@@ -165,15 +165,16 @@ alone.
      - ``drop_count`` is coded as ``sat_count`` is, a 17-bit sum whose carry is ORed back, with no enable;
        the ECO script stops when a register of the new netlist has no instance of its name
      - the coding, in ``eco/rev2.patch``; the ECO script's stop, seen once on a patch that adds an enable,
-       and sign-off ``frozen`` (``clock_tree``) on the ECO database, both not run yet
+       (``make test-eco-stop``), and sign-off ``frozen`` (``clock_tree``) on the ECO database (run R)
    * - E2
      - Cone inputs joined at a flop's output net add about 250 fF of unbuffered branch to ``hdr_error`` and
        ``len_error``, which run from the northwest to the south, and the copied cells are unsized, with worst
        slew 0.7493 ns and setup +0.077 ns left
      - high
      - Each cone input joins the net that the swept gate read; one repair round with extracted parasitics
-       and the start cells locked; the ECO's goals allow its buffers
-     - sign-off ``electrical`` and ``slack`` on the ECO database, not run yet
+       and the start cells locked, which buffers the new loads of start nets and the start nets near the
+       new cells close to the limit; the ECO's goals allow its buffers
+     - sign-off ``electrical`` and ``slack`` on the ECO database (run R; run O failed ``electrical``)
    * - E3
      - The bench already has twelve runs, its limit, and a ``LINE_COUNT`` wrap in the bench needs 65,536
        lines, about 341 million cycles
@@ -188,7 +189,8 @@ alone.
      - high
      - Only the changed nets are routed again, through the base flow's detailed-route step with the width
        patches and one router call a session
-     - sign-off ``routing`` and ``drc`` and the clock-trunk report on the ECO database, not run yet
+     - sign-off ``routing`` and ``drc`` and the clock-trunk report on the ECO database (run R,
+       ``runs/eco/rev2.rst``)
    * - E5
      - With the register map changed only inside the patch, ``doc/interface.rst`` gives ``ID`` 0xBA0C0001
        and a wrapping ``DROP_COUNT`` for revision 2
@@ -199,14 +201,24 @@ alone.
 State of the revision 2 review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The function side is done and its runs pass. The layout ECO is not made yet, so every check on the ECO
-database is still to run:
+The function side is done and its runs pass. The layout ECO was built from Release 1.7's final database in
+steps (runs O to R, ``runs/eco/rev2.rst``); one ``make signoff`` from a clean checkout, which rebuilds
+Release 1.7 and then the ECO, has not been run yet.
 
-- E1: the coding is handled. The patch adds no enable, and Yosys's generic synthesis of ``table_ctrl``
-  alone gives all 16 ``drop_count`` registers as ``$_DFF_PN0_`` before and after the patch (the flow's own
-  synthesis of the patched RTL is not run yet). The ECO script's stop and ``frozen`` are not run yet.
-- E2 and E4: not run yet. They are judged by sign-off on the ECO database (``signoff/baq_rc_rev2.toml``),
-  whose ``[frozen]`` table and goals come with the layout ECO.
+- E1: handled. The flow's synthesis of the patched RTL names all 16 ``drop_count`` registers
+  ``$_DFF_PN0_``, and ``eco/function_patch.tcl`` found all 4,839 registers of the patched netlist in the
+  database by name. On the patch that codes the hold with an enable (``tests/cases/eco/rev2_enable.patch``)
+  it stops with FLW-0941 naming ``u_tables.drop_count[0]$_DFFE_PN0P_`` (``make test-eco-stop``, commit
+  724c3a0). Sign-off's ``frozen`` (clock tree, placement, pins) passes on run R.
+- E2: handled. Each cone input joins the net that the swept gate read (``hdr_error`` behind ``place30142``,
+  ``len_error`` behind ``place30117``, about 88 um from ``drop_count``). The joins alone were not enough:
+  sign-off of run O found nine pins over the slew limit at ss, on start nets that the ECO's routes had
+  moved (worst 0.776 ns). The repair round of run R gives the new loads of each start net a buffer at its
+  driver, buffers the start nets near the new cells that come within 0.10 ns of the limit, and repairs the
+  new cells with 20% slew margin; sign-off's ``electrical`` and ``slack`` pass on run R.
+- E4: handled. Every route of the ECO ran through the base flow's detailed-route step with the 405 trunk
+  wires held under their 4,015 width patches, one router call a session. Sign-off's ``routing`` and the
+  clock-trunk report (405 nets, 4,015 segments, 0 exceptions) pass on run R.
 - E3: handled. At commit 1950cee the patched ``malformed`` run drops 65,528 one-word packets in 65,529
   cycles, reads ``DROP_COUNT`` at 0xFFFE, at 0xFFFF after one more drop and at 0xFFFF after 1,000 more of
   both kinds, then decodes the case's last line bit-exact and reads ``ID`` as 0xBA0C0002.
