@@ -1,5 +1,5 @@
-Hand-off views of Release 1.7 and on the previous layout
-========================================================
+Hand-off views of Release 1.7, of revision 2 and on the previous layout
+=======================================================================
 
 Release 1.7: the SDC read alone
 -------------------------------
@@ -35,6 +35,33 @@ paths make the differences was not traced.
 ``make time-handoff-views`` now runs these sessions. Run once more on the same views and long-life folder of
 run N, read in place from its build folder (``VIEWS_DIR`` and ``VIEWS_GRADE``), it gave every figure of the
 table again, in 76 s for all six sessions.
+
+Revision 2: the SDC read alone
+------------------------------
+
+Run: ``make time-handoff-views`` with ``VIEWS_DIR`` and ``VIEWS_GRADE`` naming copies of the views that
+``make handoff`` wrote for run R (``bands_rev2``, revision 2) and of its long-life folder, in 92 s for the
+six sessions, exit status 0. The SPEF leaves 558 drivers unannotated at every corner, as in run N. Worst
+slack in ns, against sign-off's ``slack`` items on run R's layout:
+
+==============  ====================  ====================  ====================
+check, mode     ss_100C_1v60          tt_025C_1v80          ff_n40C_1v95
+==============  ====================  ====================  ====================
+setup, func     +0.083 (+0.078)       +2.776 (+2.785)       +3.840 (+3.850)
+hold, func      +0.364 (+0.366)       +0.201 (+0.201)       +0.094 (+0.094)
+setup, shift    +17.660 (+17.659)     +18.694 (+18.693)     +19.051 (+19.049)
+hold, shift     +0.364 (+0.366)       +0.201 (+0.201)       +0.094 (+0.094)
+==============  ====================  ====================  ====================
+
+Sign-off's figure is in brackets. The views read alone come within 11 ps of sign-off in every case, the
+largest difference being setup at ff_n40C_1v95 (10 ps below). At ss_100C_1v60 setup reads 5 ps above
+sign-off's on the same endpoint (``u_fwd.forward.sum_im[15]``), as on run N. Which paths make the
+differences was not traced.
+
+The views of run R differ from those of run N as ``doc/integration.rst`` (*Revisions*) lists. The LEF is
+the same but for the comment that names the layout. The SDC files are the same but for that comment and
+the two reference pins of the port delays. The Liberty views have the same pins and arcs with other
+values, compared arc by arc.
 
 The previous layout, bands_s3
 -----------------------------
