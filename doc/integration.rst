@@ -5,12 +5,82 @@ Integration guide of baq_rc
 receive polarization, each between the ingest DMA and the corner-turn memory controller. This guide tells
 you how to integrate them. The ports, registers and behaviour are specified in :doc:`interface`.
 
-``make handoff`` writes the views to ``build/handoff`` from the final routed layout. Every layout figure in
-this guide was measured on one layout, that of Release 1.7 (commit e8bd577): one ``make signoff`` from an
-empty ``build/`` of a fresh clone (run N, ``runs/signoff.rst``) built the routed layout ``bands_final``,
-its views and its sign-off, with SIGNOFF PASS (29 checks) and every one of the project's own checks
-passing, the clock-trunk report among them. Where this guide names run N, it names that layout. What the
-block leaves open is listed under `Known limits and open items`_.
+This guide covers revision 2 of the block (Release 1.8, not yet released). ``make handoff`` writes its views
+to ``build/handoff`` from its final routed layout, ``bands_rev2``. Every layout figure in this guide was
+measured on one build of that layout, run R, unless it names revision 1. Run R was built in steps, not by
+one ``make signoff``. The layout ECO of ``eco/layout.mk`` ran with the scripts of commit 42cbdd7 on the
+final database of Release 1.7 (run N, commit e8bd577, ``runs/signoff.rst``), and the hand-off views and
+the sign-off followed. Its sign-off (``signoff run signoff/baq_rc_rev2.toml --record``) gave SIGNOFF PASS
+with 29 checks, and every one of the project's own checks passed on it (``make own-checks``), the
+clock-trunk report among them. Where this guide names run R, it names that layout. What the block leaves
+open is listed under `Known limits and open items`_.
+
+Revisions
+---------
+
+Two revisions of ``baq_rc`` exist, and the chip can carry either. Revision 1 is Release 1.7, whose routed
+layout ``bands_final`` was built and signed off in run N. Revision 2 is a functional ECO on that routed
+database. It replaces the logic that feeds the 16 flip-flops of ``DROP_COUNT`` and two bits of the AHB
+read data, places the new cells in free sites beside it, and routes the changed nets again. Every other
+cell stays where it was, and the ports, pins, outline and clock tree are kept. No port and no flip-flop is
+added. In run R the ECO added 171 cells and 15 antenna diodes and removed 65 cells, and it moved and
+resized none (``eco_cells.txt`` of run R).
+
+Software sees the change in two registers, which :doc:`interface` gives for both revisions. Read ``ID`` to
+tell which revision an instance is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - register
+     - revision 1
+     - revision 2
+   * - ``ID`` (0x0000)
+     - 0xBA0C0001
+     - 0xBA0C0002
+   * - ``DROP_COUNT`` (0x0030)
+     - wraps from 0xFFFF to 0
+     - holds 0xFFFF until the next core reset
+
+The chip sees no change at the pins or in the abstract, so a floorplan made with revision 1's LEF takes
+revision 2 as it is. The timing views differ, so time each instance with the views of its own revision.
+The table compares the views of run R with those of run N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - revision 2 against revision 1
+   * - ``baq_rc.lef``
+     - the same line for line, except the comment that names the layout (compared with ``diff``)
+   * - ``baq_rc.gds``
+     - differs in the cells and wires of the ECO. Inside the keep-out each layer holds the same number of
+       shapes (counted with KLayout, see `Keep-out`_)
+   * - ``baq_rc.v`` and the SPEF files
+     - differ in the cells and nets of the ECO
+   * - Liberty views
+     - the same pins and the same 532 arcs at each corner, with other values. At ss_100C_1v60 the arcs
+       that moved by more than 10 ps are those of the AHB-Lite ports (``haddr``, ``hsize``, ``htrans[1]``,
+       ``hsel``, ``hready``, ``hwrite`` and nine bits of ``hwdata`` in, ``hreadyout`` and ``hresp`` out)
+       and one of ``scan_in[10]``. The largest is the setup time of ``hwdata[0]`` for a rising input,
+       1.798 ns against 1.407 ns in revision 1 (0.174 ns longer at tt_025C_1v80, 0.111 ns at
+       ff_n40C_1v95). That of ``hwdata[1]`` is up to 0.299 ns longer (falling input), and those of
+       ``haddr`` are up to 0.153 ns shorter
+   * - ``baq_rc_func.sdc``, ``baq_rc_shift.sdc``
+     - the same line for line, except the comment that names the layout and the two reference pins of
+       the port delays. ``clk_core`` ports count from ``u_recon.block_factor[6][15]$_DFFE_PP_/CLK``
+       (revision 1: ``u_recon.block_factor[2][12]$_DFFE_PP_/CLK``), and ``hclk`` ports from
+       ``u_bridge.request_toggle$_DFFE_PN0P_/CLK`` (revision 1: ``u_ahb.h_write$_DFFE_PP_/CLK``)
+
+The views are written for the revision that ``REVISION`` names, 2 unless you set it:
+
+- ``make handoff`` writes revision 2's views to ``build/handoff`` from ``bands_rev2``.
+- ``make handoff REVISION=1`` writes revision 1's views to ``build/handoff_rev1`` from ``bands_final``.
+
+Both need their routed layout in ``build/``. ``make signoff`` builds revision 1 and then the ECO, and
+writes the views and runs the sign-off of each.
 
 Placing the instances
 ---------------------
@@ -52,14 +122,14 @@ Outline
      - 10 (nine 512 x 32, one 256 x 32), 2.752 mm2
      - fixed by the floorplan
    * - placed standard cells
-     - 66,483 placed cells (515,259 um2 of cell area); 3,769 diodes
-     - ``bands_final``, run N
+     - 66,604 placed cells (515,866 um2 of cell area); 3,784 diodes
+     - ``bands_rev2``, run R
    * - tap cells
      - 51,665
-     - ``bands_final``, run N
+     - ``bands_rev2``, run R
    * - utilization of the core
-     - 47.1% (macros, logic, taps and diodes)
-     - ``bands_final``, run N
+     - 47.2% (macros, logic, taps and diodes)
+     - ``bands_rev2``, run R
 
 The abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole outline, except below met4 in the
 keep-out. Route the chip's signals around it. Signals inside the block use met1 to met4, and met5 carries
@@ -268,25 +338,26 @@ Below met4 the block draws nothing in the keep-out: no cells, rows, wells, li1, 
 to via3. The floorplan removes the rows there before the tap cells and the grid go in, and blocks li1 to met3
 for routing. ``scripts/check_floorplan.tcl`` checks the routed database for instances, rows and shapes below
 met4 inside the corner, and ``flow/block_views.tcl`` stops without writing the abstract if it finds any.
-Everything below met4 there is yours, for the monitor and its wiring. In the GDS of run N, every shape
+Everything below met4 there is yours, for the monitor and its wiring. In the GDS of run R, every shape
 that touches the keep-out lies on met4 (506 shapes on 71/20), via4 (483 on 71/44) or met5 (525 on 72/20
 and 42 pin shapes on 72/16), except the outline (235/4) and one box on layer 14/0, which the platform's
 layer table does not name. That box covers exactly the keep-out: it is the keep-out's placement blockage
-as the flow streams it.
+as the flow streams it. The GDS of revision 1 (run N) gives the same count on every layer, by the same
+KLayout count over every shape of the hierarchy that touches the keep-out.
 
 Above met4 the block's supply grid crosses the keep-out, and the abstract shows it as obstructions taken
 from the layout: 23 met4 straps (1.6 um wide, running north-south, 27.14 um apart), 42 met5 straps (1.6 um
-wide, running east-west, 13.6 um apart) and the 483 via4 cuts that join them (abstract of run N), and
-nothing below met4. The chip may use met4 and met5 between these straps. The straps carry the block's
-``VDD`` and ``VSS``. Whether the monitor may take its supply from them is the chip's decision, and the
-block's drop figures below do not include such a load. ``runs/handoff/lef.rst`` shows these lines of the
-abstract.
+wide, running east-west, 13.6 um apart) and the 483 via4 cuts that join them (abstract of run R, as
+``scripts/check_lef.py`` counts them), and nothing below met4. The chip may use met4 and met5 between these
+straps. The straps carry the block's ``VDD`` and ``VSS``. Whether the monitor may take its supply from them
+is the chip's decision, and the block's drop figures below do not include such a load.
+``runs/handoff/lef.rst`` shows these lines of the abstract.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 1.8 V nominal. Its pins are the met5 straps of its grid,
-82 of ``VDD`` and 83 of ``VSS`` (abstract of run N), 1.6 um wide, running east-west from
+82 of ``VDD`` and 83 of ``VSS`` (abstract of run R), 1.6 um wide, running east-west from
 x = 10.12 to 3,155.14 um. The straps of each net are 27.2 um apart, and each ``VDD`` strap is 13.6 um from
 the next ``VSS`` strap. Inside, met4 straps every 54.28 um join them to the met1 rails of the cells and to
 the supply rings of the SRAMs. Connect every strap on met5. met5 is the kit's top layer, so the chip cannot
@@ -296,7 +367,7 @@ where the chip has a layer there.
 The specification's limit on static IR drop is 3% of the supply on each rail, and in the chip the drops of
 the chip's grid and of the block's grid add. Sign-off measures the block's drop at the typical corner with
 the workload's activity, from its met5 pins as if each strap were fed along its whole length. The block
-uses the share in the table below (whole sign-off run of run N), and the rest of the 3% is the chip's.
+uses the share in the table below (whole sign-off run of run R), and the rest of the 3% is the chip's.
 
 .. list-table::
    :header-rows: 1
@@ -316,13 +387,14 @@ If the chip feeds the straps only at their west and east ends, the drop along ea
 outside what the block measures, so count it in the chip's share. You can measure it at the chip level by
 giving sign-off the chip's real feed points (``power.sources``).
 
-Sign-off gives the block 135.9 mW at the typical corner in its workload (run N of ``bands_final``). By the
+Sign-off gives the block 135.9 mW at the typical corner in its workload (run R of ``bands_rev2``). By the
 cells of sign-off's per-instance report, the clock network (clock buffers, inverters and gates) takes
 16.0 mW, the registers 18.3 mW and the combinational logic 19.6 mW; the ten SRAMs take the remaining
 82.1 mW. Leakage is 0.17 mW of the total. For IR analysis the specification assumes 4 mW for each
 512 x 32 SRAM and 3 mW for the 256 x 32 SRAM. The SRAMs' power is only what their Liberty views and that
 assumption state, and the activity comes from a simulation without cell delays, so glitch power is left
-out. The power and the IR drop are therefore estimates.
+out. The power and the IR drop are therefore estimates. On revision 1 (run N) sign-off gave the same drops
+and the same power figures to the digits shown.
 
 Clocks
 ------
@@ -356,11 +428,11 @@ over all sinks, SRAM clock pins included.
 
    * - clock
      - corner
-     - mean arrival at the registers (ns), run N
+     - mean arrival at the registers (ns), run R
      - earliest to latest sink, late (ns)
    * - ``clk_core``
      - ss_100C_1v60
-     - 3.106
+     - 3.107
      - 3.186 to 3.621
    * - ``clk_core``
      - tt_025C_1v80
@@ -372,25 +444,28 @@ over all sinks, SRAM clock pins included.
      - 1.180 to 1.312
    * - ``hclk``
      - ss_100C_1v60
-     - 0.865
-     - 0.896 to 0.958
+     - 0.867
+     - 0.898 to 0.958
    * - ``hclk``
      - tt_025C_1v80
-     - 0.484
-     - 0.486 to 0.524
+     - 0.485
+     - 0.487 to 0.524
    * - ``hclk``
      - ff_n40C_1v95
-     - 0.335
-     - 0.335 to 0.363
+     - 0.336
+     - 0.336 to 0.363
 
-The mean arrival is sign-off's on run N of ``bands_final`` (its port-register items), midway between the
-early and the late arrival with the long-life derates. The spread is from the reports of ``make handoff``
-(``clock_tree_CORNER.txt``) of run N, which take the late arrival only, so its figures lie above
-the mean.
+The mean arrival is sign-off's on run R of ``bands_rev2`` (its port-register items), midway between the early
+and the late arrival with the long-life derates. It is at most 2 ps later than in revision 1 (run N: 3.106,
+1.712 and 1.175 ns on ``clk_core``, 0.865, 0.484 and 0.335 ns on ``hclk``). The spread is from the reports of
+``make handoff`` (``clock_tree_CORNER.txt``) of run R, which take the late arrival only, so its figures lie
+above the mean. Those of ``clk_core`` are the same as in revision 1 (run N), and the earliest ``hclk`` sink is
+1 to 2 ps later. The ECO routed two ``hclk`` clock nets again, ``clknet_4_3_0_hclk`` and
+``clknet_4_15_0_hclk`` (``compare_start.txt`` of run R).
 
 The project's clock tree check (``scripts/check_clock_tree.tcl``, with the flow's extraction), which takes
 the arrivals without derates at every sink, SRAM clock pins included (4,719 pins of ``clk_core``, 140 of
-``hclk``), measured on run N of ``bands_final``:
+``hclk``), measured on run R of ``bands_rev2``:
 
 .. list-table::
    :header-rows: 1
@@ -410,23 +485,24 @@ the arrivals without derates at every sink, SRAM clock pins included (4,719 pins
      - 0.130
    * - ``hclk``
      - ss_100C_1v60
-     - 0.784 to 0.839
-     - 0.055
+     - 0.786 to 0.839
+     - 0.054
    * - ``hclk``
      - ff_n40C_1v95
      - 0.323 to 0.351
      - 0.028
 
 All four are within the specification's 3.5 ns of insertion delay and 0.6 ns of skew, and the check passes.
-Sign-off's clock checks pass (16 of 16 items, run N). No register at a port differs from the mean
-arrival by more than 0.220 ns on ``clk_core`` and 0.034 ns on ``hclk`` (sign-off, run N, ss; limits 0.5
-and 0.6 ns in the functional mode).
+On revision 1 (run N) the same check gave the same figures but for ``hclk`` at ss_100C_1v60, 0.784 to
+0.839 ns with a skew of 0.055 ns. Sign-off's clock checks pass (16 of 16 items, run R). No register at a
+port differs from the mean arrival by more than 0.220 ns on ``clk_core`` and 0.034 ns on ``hclk``
+(sign-off, run R, ss; limits 0.5 and 0.6 ns in the functional mode), as in revision 1.
 
 The specification limits the transition on every clock net to 0.40 ns at every corner, the block's own
 clock port nets included, so drive each clock port with an edge no slower than that. The block's
 constraints assume a ``sky130_fd_sc_hd__buf_4`` at each clock port, as at every other input. The Liberty
 views are written without these drivers, so that the chip's own drivers count in their place. Sign-off's
-clock-pin transition at the typical corner is 132.2 ps on run N of ``bands_final``, against its limit of
+clock-pin transition at the typical corner is 132.2 ps on run R of ``bands_rev2``, against its limit of
 150 ps.
 
 Resets
@@ -455,8 +531,8 @@ Port budgets
 The port budgets are the specification's. Each input delay is the time the chip takes after the clock edge
 to present the input at the block's pin, and each output delay the time it needs after the block's pin up to
 its own register. Both count from the mean clock arrival at the block's registers (see `Clocks`_), and the
-block is to meet its setup and hold with the rest of the period. On run N of ``bands_final``, ``in_ready``
-meets its output budget at ss_100C_1v60 with 1.36 ns of setup slack, the worst of all outputs there, and
+block is to meet its setup and hold with the rest of the period. On run R of ``bands_rev2``, ``in_ready``
+meets its output budget at ss_100C_1v60 with 1.37 ns of setup slack, the worst of all outputs there, and
 2.10 ns of hold slack (sign-off's timing of the functional mode). Every input is assumed driven by a
 ``sky130_fd_sc_hd__buf_4`` and every output loaded with 20 fF, as in ``constraints/baq_rc_func.sdc``.
 
@@ -518,10 +594,10 @@ Each chain stays within one clock domain, so no chain needs a lockup latch.
      - ``hclk``
      - 140
 
-The specification allows at most 600 flops a chain. The lengths are those of the stitching report of
-run N (``scan_chains.txt`` of the ``bands`` placement reports), 4,839 flops in all. The scan flush of run N
-traced the same lengths on the final netlist and passed. ``scripts/scan_flush.py`` shifts a pattern through
-every chain of a netlist in simulation.
+The specification allows at most 600 flops a chain. The lengths are those of the stitching report of the
+``bands`` placement (``scan_chains.txt`` of its reports), 4,839 flops in all, which the ECO of revision 2
+kept. The scan flush of run R traced the same lengths on the final database of ``bands_rev2`` and passed.
+``scripts/scan_flush.py`` shifts a pattern through every chain of a netlist in simulation.
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 25 MHz (40 ns). ``test_mode``
 bypasses the reset synchronizer, forces the clock gates of both transform engines on through their test
@@ -602,7 +678,7 @@ Hand-off views
 
 ``make handoff`` writes these files to ``build/handoff``. It reads each corner in sessions of its own,
 because with several corners in one session the fast view would get the slow corner's delays. The sizes are
-those of the views of run N of ``bands_final`` (Release 1.7).
+those of the views of run R of ``bands_rev2`` (revision 2).
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +689,7 @@ those of the views of run N of ``bands_final`` (Release 1.7).
      - content
      - rests on
    * - ``baq_rc.gds``
-     - 125.1 MB
+     - 125.2 MB
      - the layout, with the SRAMs' layouts merged in
      - the routed database and the kit's SRAM GDS
    * - ``baq_rc.lef``
@@ -621,7 +697,7 @@ those of the views of run N of ``bands_final`` (Release 1.7).
      - abstract: outline, pins, obstructions with the keep-out cut out below met4
      - the routed database, by ``flow/block_views.tcl``, checked by ``scripts/check_lef.py``
    * - ``baq_rc.v``
-     - 7.5 MB
+     - 7.6 MB
      - netlist of the routed layout with its antenna diodes, without taps, decaps, fill and supply pins
      - the routed database, by ``flow/block_views.tcl``
    * - ``baq_rc_ss_100C_1v60.lib``, ``baq_rc_tt_025C_1v80.lib``, ``baq_rc_ff_n40C_1v95.lib``
@@ -632,18 +708,18 @@ those of the views of run N of ``bands_final`` (Release 1.7).
        one; the derates as annotated delays. Every figure that an SRAM path sets is an estimate, and each
        file says so in its header
    * - ``baq_rc_ss_100C_1v60.spef``, ``baq_rc_tt_025C_1v80.spef``, ``baq_rc_ff_n40C_1v95.spef``
-     - 76.3, 75.5 and 74.8 MB
+     - 76.5, 75.7 and 74.9 MB
      - parasitics of every net
      - OpenRCX with the kit's rules, maximum RC at ss, nominal at tt, minimum at ff
    * - ``baq_rc_func.sdc``, ``baq_rc_shift.sdc``
-     - 91.0 and 91.1 kB
+     - 93.2 and 93.3 kB
      - the constraints of each mode as read on the layout
      - ``constraints/``, written at ss_100C_1v60. The port delays name the register clock pin nearest the
        mean clock arrival there, and the long-life derates are written out in full.
        ``scripts/check_sdc.py`` fails on a file that sources another or names an installed tool's path
 
 The SDC files stand alone: they source no file and name no path. Read alone in OpenSTA with ``baq_rc.v``,
-that corner's SPEF and the long-life views, one corner a session, the views of run N came within 11 ps of
+that corner's SPEF and the long-life views, one corner a session, the views of run R came within 11 ps of
 sign-off's worst setup and hold slack at every corner in both modes (``make time-handoff-views``,
 ``runs/handoff/views.rst``). To time an instance with them, prefix the pin and cell names with the
 instance's path, and set ``SIGNOFF_CORNER`` as for the chip.
@@ -654,9 +730,9 @@ setup and hold slack of the SRAM read and write paths, and the clock arrival at 
 Known limits and open items
 ---------------------------
 
-The whole sign-off run of run N of ``bands_final`` (commit e8bd577, Release 1.7) timed each mode at each
-corner alone, with extracted parasitics, the long-life views and derates and propagated clocks. Its worst
-slack, in ns (hold includes removal):
+The whole sign-off run of run R of ``bands_rev2`` (revision 2) timed each mode at each corner alone, with
+extracted parasitics, the long-life views and derates and propagated clocks. Its worst slack, in ns (hold
+includes removal):
 
 .. list-table::
    :header-rows: 1
@@ -668,39 +744,43 @@ slack, in ns (hold includes removal):
      - setup, ``shift``
      - hold, ``shift``
    * - ss_100C_1v60
-     - +0.077
-     - +0.364
+     - +0.078
+     - +0.366
      - +17.659
-     - +0.364
+     - +0.366
    * - tt_025C_1v80
      - +2.785
-     - +0.195
+     - +0.201
      - +18.693
-     - +0.195
+     - +0.201
    * - ff_n40C_1v95
      - +3.850
-     - +0.090
+     - +0.094
      - +19.049
-     - +0.090
+     - +0.094
 
-- Sign-off passes on run N's layout (SIGNOFF PASS, 29 checks), with every pin within its slew,
-  capacitance and fanout limits at every corner; setup and hold, with removal, pass in both modes at every
-  corner, and ``in_ready`` meets its output budget. Setup at ss holds with +0.077 ns, so little margin is
-  left at ss for a change of the layout. DRC and LVS take the SRAMs as black boxes; DRC density was not
-  checked.
+- Sign-off passes on run R's layout (SIGNOFF PASS, 29 checks), with every pin within its slew, capacitance and
+  fanout limits at every corner (worst slew at ss 0.7494 ns against 0.75 ns); setup and hold, with removal,
+  pass in both modes at every corner, and ``in_ready`` meets its output budget. Its [frozen] check finds no
+  change to the ports, pins, pin order, outline, placement and clock tree of revision 1 other than the 65
+  cells that the ECO removed, which its configuration lists. Setup at ss holds with +0.078 ns (+0.077 ns on
+  revision 1), so little margin is left at ss for a change of the layout. DRC and LVS take the SRAMs as black
+  boxes, and DRC density was not checked.
+- Run R was built in steps from run N's final database, not by one ``make signoff`` from a clean checkout,
+  and revision 2 is not released.
 - The clock trunks keep to their rule. The project's trunk report (``scripts/report_clock_trunks.tcl``)
-  on run N of ``bands_final`` counts 405 trunk nets with 4,015 trunk segments, all on met3 and met4 at
+  on run R of ``bands_rev2`` counts 405 trunk nets with 4,015 trunk segments, all on met3 and met4 at
   0.60 um in the ``clock_trunk`` rule, 426 pin-access segments and 3,683 vias, none unrouted, and 0
-  exceptions (``runs/route/clock_trunks.rst``).
+  exceptions, the same as on revision 1 (``runs/route/clock_trunks.rst``).
 - The SRAMs have only a typical view in the kit, so their timing at ss and ff is scaled from it (see
   `Long-life grade`_).
 - The Liberty views cover the functional mode only. Time scan shift with the netlist, the SPEF and
   ``baq_rc_shift.sdc``.
-- The SDC's reference pins were chosen at ss_100C_1v60. Sign-off chooses them at each corner. On Release
-  1.7 (run N), ``baq_rc_func.sdc`` read alone in OpenSTA with ``baq_rc.v``, each corner's SPEF and the
-  long-life views gave worst setup and hold slacks of +0.082 and +0.361 ns at ss_100C_1v60, +2.775 and
-  +0.197 ns at tt_025C_1v80, and +3.839 and +0.091 ns at ff_n40C_1v95, within 11 ps of sign-off's (+0.077
-  and +0.364, +2.785 and +0.195, +3.850 and +0.090 ns; setup at ss_100C_1v60 reads 5 ps above
+- The SDC's reference pins were chosen at ss_100C_1v60. Sign-off chooses them at each corner. On
+  revision 2 (run R), ``baq_rc_func.sdc`` read alone in OpenSTA with ``baq_rc.v``, each corner's SPEF and
+  the long-life views gave worst setup and hold slacks of +0.083 and +0.364 ns at ss_100C_1v60, +2.776 and
+  +0.201 ns at tt_025C_1v80, and +3.840 and +0.094 ns at ff_n40C_1v95, within 11 ps of sign-off's (+0.078
+  and +0.366, +2.785 and +0.201, +3.850 and +0.094 ns; setup at ss_100C_1v60 reads 5 ps above
   sign-off's).
 - The drop along the met5 straps, when the chip feeds them at their ends only, is not measured (see
   `Power`_).
