@@ -483,7 +483,7 @@ run outside CI, beside ``test-checks``.
    * - ``test-eco-compare``
      - moves one start cell of revision 2's final layout by a site (``tests/checks/eco_moved_cell.tcl``) and
        passes only if ``eco/compare_start.tcl`` stops with FLW-0951
-     - see ``runs/eco/rev2.rst``
+     - passes on run R's final database (commit 42cbdd7): the comparison stopped on ``drop_count[3]``
 
 Sign-off reads every path of a design JSON from the project's root and runs the bench there, so a copy of
 ``design.json`` inside the tree would name the released RTL. ``eco/rev2_design.py`` puts the tree's folder

@@ -86,12 +86,14 @@ passed on the design as it stands; the run and commit are named.
      - ``drop_count`` coded as ``sat_count`` is, with no enable; the ECO script stops on a register with no
        instance of its name
      - ``eco/rev2.patch``; the ECO script's stop; sign-off ``frozen`` on the ECO database
-     - open: the coding is in the patch (16 ``$_DFF_PN0_`` registers in Yosys's generic synthesis of
-       ``table_ctrl`` before and after it); the stop and ``frozen`` are not run yet
+     - closed: the flow's synthesis of the patch keeps all 16 ``$_DFF_PN0_`` names; the stop is seen on
+       the enable patch (``make test-eco-stop``, commit 724c3a0); ``frozen`` passes on run R
+       (``runs/eco/rev2.rst``)
    * - E2
      - Cone inputs joined to the nets that the swept gates read; one repair round with extracted parasitics
      - sign-off ``electrical`` and ``slack`` on the ECO database
-     - open: not run yet
+     - closed on run R, built in steps: both pass after a repair round that buffers the new loads and the
+       weak start nets near them; run O failed ``electrical`` with the joins alone
    * - E3
      - ``malformed`` run with back-to-back one-word drops; step into 0xFFFF and ``LINE_COUNT`` wrap in the
        AHB unit bench
@@ -100,7 +102,7 @@ passed on the design as it stands; the run and commit are named.
    * - E4
      - Changed nets routed through the detailed-route step with the width patches
      - sign-off ``routing`` and ``drc``, clock-trunk report on the ECO database
-     - open: not run yet
+     - closed on run R: both pass, and the trunk report has 405 nets, 4,015 segments, 0 exceptions
    * - E5
      - ``doc/interface.rst`` gives both revisions
      - the register table against the patched benches

@@ -650,3 +650,44 @@ since been removed from the tree is named with the commit that holds it as it ra
      - -
      - ``eco/function_patch_trial.rst``: 18 registers patched, 107 cells added, 65 swept, 169 nets routed,
        0 start cells moved; 26 slew pins over the limit before any repair
+   * - ``bands_rev2``, run O (882d6f8): revision 2's functional patch, routes and repair round on a copy
+       of run N's final layout, start cells and untouched nets kept from the repair
+     - final, sign-off
+     - +0.078 (sign-off, ss)
+     - 0.000
+     - +0.095 (sign-off, ff)
+     - -
+     - 0 router markers; sign-off DRC 0
+     - 515,479
+     - ``eco/rev2.rst``: SIGNOFF FAIL, ``electrical`` (9 pins up to 0.776 ns at ss, start nets moved by the
+       routes) and a ``frozen`` except entry that matched nothing
+   * - ``bands_rev2``, run P (6b469b0): as O, with the new loads of 45 start nets behind buffers
+     - final, sign-off
+     - +0.078 (sign-off, ss)
+     - 0.000
+     - +0.093 (sign-off, ff)
+     - -
+     - 0 router markers; sign-off DRC 0
+     - -
+     - ``eco/rev2.rst``: SIGNOFF FAIL, ``electrical`` (the same 9 pins, 0.772 ns)
+   * - ``bands_rev2``, run Q (767f2e1): as P, with 19 weak start nets near the new cells buffered at their
+       drivers
+     - final, sign-off in part
+     - +0.078 (sign-off, ss)
+     - 0.000
+     - -
+     - -
+     - 0 router markers
+     - -
+     - ``eco/rev2.rst``: ``electrical`` failed on one new cell at 0.753 ns, goal ``nets_rerouted`` 406 of
+       400; run stopped
+   * - ``bands_rev2``, run R (42cbdd7): as Q, with the repair at 20% slew margin; in steps from run N's build
+     - final, sign-off
+     - +0.078 (sign-off, ss)
+     - 0.000
+     - +0.094 (sign-off, ff)
+     - -
+     - 0 router markers; sign-off DRC 0, LVS 11 of 11
+     - 515,866
+     - ``eco/rev2.rst``: SIGNOFF PASS (29 checks) on ``signoff/baq_rc_rev2.toml``, every own check passes;
+       171 cells added, 0 moved, 409 nets rerouted; revision 2

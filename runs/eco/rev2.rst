@@ -40,21 +40,21 @@ Repair rounds
    * - run
      - repair round (``eco/repair.tcl``)
      - sign-off
-   * - O
+   * - O (882d6f8)
      - start cells and nets without a new cell kept from the resizer; 5 cells resized, 2 buffers
      - SIGNOFF FAIL (27 passed): ``electrical``, 9 pins over the slew limit at ss, worst ``_83993_/Y``
        0.7759 ns and ``place26042/X`` 0.7516 ns; ``frozen`` failed on an ``except`` entry for the fillers,
        which sign-off does not count as changed (entry removed)
-   * - P
+   * - P (6b469b0)
      - as O, and the new loads of each of 45 start nets moved behind a buffer at the net's driver
      - SIGNOFF FAIL (28 passed): ``electrical``, the same 9 pins, ``_83993_/Y`` 0.7718 ns
-   * - Q
+   * - Q (767f2e1)
      - as P, and 19 start nets within 100 um of a new cell whose slew was over 0.65 ns given a buffer at
        their driver
      - ``electrical`` failed on 2 pins, ``eco_rev2_96224/Y`` and ``drop_count[15]/D`` at 0.7533 ns, and the
        goal ``nets_rerouted`` at 406 against 400 (checks ``electrical``, ``slack``, ``frozen`` and ``goals``
        only; the whole run was stopped)
-   * - R
+   * - R (42cbdd7)
      - as Q, with repair_design at 20% slew margin
      - see below
 
@@ -93,3 +93,65 @@ The 186 added cells are the 107 of the cones, 45 load buffers, 19 driver buffers
 
 The cells that the ECO added, on the routed layout of run R: the ``drop_count`` cones beside the tables in
 the middle of the logic band, the ``hrdata`` cones and the ``haddr`` buffers at the south edge.
+
+Sign-off of run R (``signoff run signoff/baq_rc_rev2.toml --record``, 30 minutes): SIGNOFF PASS with 29
+checks. The first start of it inside ``make signoff-layout REVISION=2`` stopped at once, since the stopped
+sign-off of run Q still held the folder; the hand-off views and every own check of that start passed on run
+R (scan flush of 16 chains, clock gates, clock tree, clock trunks, floorplan and keep-out, four-state
+simulation, hand-off checks, keep-out wiring test), and sign-off was then run alone.
+
+::
+
+  PASS  frozen       7 of 7 items passed, 367 s
+        note: placement: frozen.except allows 65 changes
+  PASS  electrical   19 of 19 items passed, 276 s
+  goals: cells_added 171 (at most 214), cells_moved 0 (at most 0), nets_rerouted 409 (at most 552)
+  SIGNOFF PASS baq_rc_rev2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The ``frozen`` items ports, pins, pin order, outline, placement and clock tree each report 0 changes.
+``make test-eco-compare`` on run R's final database stopped with FLW-0951 on the copy with
+``drop_count[3]`` moved by a site, as it must.
+
+.. list-table:: Release 1.7 (run N) and revision 2 (run R)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - run N
+     - run R
+   * - setup slack ``func``, ss / tt / ff (ns)
+     - +0.077 / +2.785 / +3.850
+     - +0.078 / +2.785 / +3.850
+   * - setup slack ``shift``, ss / tt / ff (ns)
+     - +17.659 / +18.693 / +19.049
+     - +17.659 / +18.693 / +19.049
+   * - hold slack, both modes, ss / tt / ff (ns)
+     - +0.364 / +0.195 / +0.090
+     - +0.366 / +0.201 / +0.094
+   * - worst slew at ss (ns)
+     - 0.7493 (``_54605_/A``)
+     - 0.7494 (``_54605_/A``)
+   * - ``clk_core`` insertion delay and skew, ss / ff (ns)
+     - 3.103, 0.413 / 1.263, 0.130
+     - 3.103, 0.413 / 1.263, 0.130
+   * - ``hclk`` insertion delay and skew, ss / ff (ns)
+     - 0.839, 0.055 / 0.351, 0.028
+     - 0.839, 0.054 / 0.351, 0.028
+   * - clock-trunk report
+     - 405 nets, 4,015 segments, 0 exceptions
+     - 405 nets, 4,015 segments, 0 exceptions
+   * - static IR drop, VDD (mV)
+     - 0.749
+     - 0.749
+   * - power at the workload (mW, estimate)
+     - 135.944
+     - 135.949
+   * - placed cells, cell area (um2)
+     - 66,483, 515,259
+     - 66,604, 515,866
+   * - DRC, LVS, router markers
+     - 0, 11 of 11, 0
+     - 0, 11 of 11, 0
+
+Not checked: DRC density; the SRAMs are black boxes in DRC and LVS. Run R was built in steps from run N's
+build; the one-command rebuild of both revisions (``make signoff``) has not been run.
