@@ -577,3 +577,16 @@ CI runs as two branches side by side (``.ci/run`` calls ``make -j2 --output-sync
 checks, and the layout branch (``grade``, ``flow-ci-place``, ``signoff-early-placed``,
 ``test-flow-stops``). Each branch is a serial make with its log in ``build/ci``, which is printed when the
 branch ends. Global placement and sign-off's runs use four threads each, so CI keeps to about eight.
+
+Mutant survivors
+----------------
+
+Sign-off's mutant draw leaves the same three survivors on both revisions, and no test can tell them from
+the design at a port or a register:
+
+- Mutant 30 holds ``u_tables.stopped`` at 0 in ``stopped | pipeline_empty``, which adds nothing while
+  ``STOP`` keeps words out.
+- Mutant 102 leaves ``u_fwd.rd_en`` without reset, which only reloads a read register that no unit uses
+  while the engine is idle.
+- Mutant 104 loads ``u_bridge.error_hold`` on every cycle, which differs only right after a reset, where
+  the access ends with ERROR either way.
