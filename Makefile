@@ -12,7 +12,7 @@ CONFIG = signoff/baq_rc.toml
 # the function checks, and the layout through global placement with its stops and sign-off's early run
 # (flow/ci_place.mk). Each branch is a serial make whose log, in build/ci, is printed when it ends.
 CI_BRANCH_function = model-test route-paths-test cases-check derate-selftest unit bench xprop xprop-selftest \
-	signoff-function unit-rev2 xprop-rev2 signoff-function-rev2
+	signoff-function
 CI_BRANCH_layout = grade flow-ci-place signoff-early-placed test-flow-stops
 .PHONY: ci-function ci-layout
 ci: ci-function ci-layout
@@ -84,8 +84,6 @@ synth: grade flow-synth
 
 include flow/flow.mk
 include flow/ci_place.mk
-include eco/eco.mk
-include eco/layout.mk
 
 # The project's own layout checks (not in CI: they read the layout flow's databases)
 # ODB names the database, for example build/flow/results/sky130hd/baq_rc/bands_final/6_final.odb
@@ -159,10 +157,9 @@ layout-checks:
 		scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
-# The whole sign-off from a clean checkout: Release 1.7's layout to GDS with its repair round on the routed
-# database, its hand-off views, sign-off's run with its record and the own checks; then revision 2, the
-# functional ECO on that final database (eco/layout.mk), with the same. It fails when any of them fails.
-# Placement runs at eight threads, routing at the counts of flow/flow.mk.
+# The whole sign-off from a clean checkout: the layout to GDS with its repair rounds on the routed
+# database, its hand-off views, sign-off's run with its record and the own checks. It fails when any of
+# them fails. Placement runs at eight threads, routing at the counts of flow/flow.mk.
 PLACE_CORES = 8
 .PHONY: layout signoff own-checks
 layout: grade flow-synth
@@ -172,26 +169,22 @@ layout: grade flow-synth
 own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
-	$(MAKE) --no-print-directory xprop$(if $(filter 1,$(REVISION)),,-rev2) || status=1; \
+	$(MAKE) --no-print-directory xprop || status=1; \
 	$(MAKE) --no-print-directory handoff-checks || status=1; \
 	$(MAKE) --no-print-directory flow-check-wire-test || status=1; \
 	exit $$status
 
 signoff: layout
-	status=0; \
-	$(MAKE) --no-print-directory signoff-layout REVISION=1 || status=1; \
-	$(MAKE) --no-print-directory eco-rev2 || exit 1; \
-	$(MAKE) --no-print-directory signoff-layout REVISION=2 || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-layout
 
-# Sign-off, hand-off views and own checks of one revision's layout in build/ (REVISION, flow/flow.mk). The
-# hand-off views are written while sign-off runs, since sign-off reads only the flow's final files.
+# Sign-off, hand-off views and own checks of the layout in build/. The hand-off views are written while
+# sign-off runs, since sign-off reads only the flow's final files.
 .PHONY: signoff-layout
 signoff-layout:
 	status=0; \
-	$(MAKE) --no-print-directory handoff > build/handoff_rev$(REVISION).log 2>&1 & handoff=$$!; \
+	$(MAKE) --no-print-directory handoff > build/handoff.log 2>&1 & handoff=$$!; \
 	$(SIGNOFF) run $(LAYOUT_CONFIG) --record || status=1; \
-	wait $$handoff || { status=1; cat build/handoff_rev$(REVISION).log; }; \
+	wait $$handoff || { status=1; cat build/handoff.log; }; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -112,13 +112,10 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ROUTE_CORES) DESIGN_NICKNAME=$(FLOW_DESIGN) \
 	ARRANGEMENT=$(ROUTE_ARRANGEMENT) FLOW_VARIANT=$(ROUTE_VARIANT)
 
-# The layout that sign-off, the own checks and the hand-off views read: revision 2 (the functional ECO of
-# eco/layout.mk) unless REVISION=1 names Release 1.7's
-REVISION ?= 2
-LAYOUT_VARIANT = $(ROUTE_ARRANGEMENT)_$(if $(filter 1,$(REVISION)),final,rev2)
-LAYOUT_RESULTS = $(FLOW_WORK)/results/sky130hd/$(FLOW_DESIGN)/$(LAYOUT_VARIANT)
-LAYOUT_REPORTS = $(FLOW_WORK)/reports/sky130hd/$(FLOW_DESIGN)/$(LAYOUT_VARIANT)
-LAYOUT_CONFIG = signoff/baq_rc$(if $(filter 1,$(REVISION)),,_rev2).toml
+# The layout that sign-off, the own checks and the hand-off views read
+LAYOUT_RESULTS = $(ROUTE_RESULTS)
+LAYOUT_REPORTS = $(ROUTE_REPORTS)
+LAYOUT_CONFIG = signoff/baq_rc.toml
 
 .PHONY: flow-route flow-route-start flow-cts flow-grt flow-detail-route flow-finish
 
@@ -188,7 +185,7 @@ flow-eco:
 	done
 
 # One round ROUND: extraction and the round's script (ECO_SCRIPT), then its routes. A functional ECO runs its
-# own script first and then only the routes (eco/eco.mk).
+# own script first and then only the routes (eco/layout.mk, which runs at commit 8d841fb).
 ECO_SCRIPT ?= $(CURDIR)/flow/eco.tcl
 .PHONY: flow-eco-round flow-eco-route
 flow-eco-round:
@@ -247,7 +244,7 @@ flow-route-image:
 # the reports; the second, without the SDC's driving cells, writes the delays with the long-life derates
 # built in as annotated delays, checks them port by port against set_timing_derate, and writes the Liberty
 # view from them.
-HANDOFF_DIR = $(CURDIR)/build/handoff$(if $(filter 1,$(REVISION)),_rev1)
+HANDOFF_DIR = $(CURDIR)/build/handoff
 HANDOFF_REPORTS = $(LAYOUT_REPORTS)/final
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_ENV = FLOW_DIR=$(CURDIR)/flow GRADE_DIR=$(GRADE_WORK) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \

@@ -25,7 +25,7 @@ module ahb_regs (
   input  wire        h_core_in_reset
 );
 
-  localparam [31:0] ID_VALUE = 32'hBA0C0001;
+  localparam [31:0] ID_VALUE = 32'hBA0C0002;
 
   localparam [2:0] ST_IDLE      = 3'd0;
   localparam [2:0] ST_CORE_REQ  = 3'd1;

@@ -161,6 +161,7 @@ module baq_rc (
   wire [9:0]  cfg_trim;
   wire [5:0]  cfg_ref_exp;
   wire        stopped;
+  wire        table_port;
   wire        irq_pending;
   wire        tab_we;
   wire        tab_sel;
@@ -508,9 +509,9 @@ module baq_rc (
   );
 
   // Hand twiddle port 0 to the table port while stopped
-  assign tw_p0_en = stopped ? tp_tw_en : fwd_tw_en;
-  assign tw_p0_we = stopped & tp_we;
-  assign tw_p0_addr = stopped ? tp_addr[7:0] : fwd_tw_addr;
+  assign tw_p0_en = table_port ? tp_tw_en : fwd_tw_en;
+  assign tw_p0_we = table_port & tp_we;
+  assign tw_p0_addr = table_port ? tp_addr[7:0] : fwd_tw_addr;
 
   sram_256x32 u_tw (
       .clk       (clk_core),
@@ -629,6 +630,7 @@ module baq_rc (
       .cfg_trim     (cfg_trim),
       .cfg_ref_exp  (cfg_ref_exp),
       .stopped      (stopped),
+      .table_port   (table_port),
       .seq_idle     (seq_idle),
       .ib_empty     (ib_empty),
       .at_boundary  (at_boundary),

@@ -13,6 +13,7 @@ module table_ctrl (
   output wire [9:0]  cfg_trim,
   output wire [5:0]  cfg_ref_exp,
   output reg         stopped,
+  output reg         table_port,
   input  wire        seq_idle,
   input  wire        ib_empty,
   input  wire        at_boundary,
@@ -85,8 +86,10 @@ module table_ctrl (
   wire        register_write;
   wire        pipeline_empty;
   wire        enter_stopped;
+  wire        stopped_next;
   wire [4:0]  irq_event;
   wire [4:0]  irq_clear;
+  wire [16:0] drop_sum;
   wire [16:0] sat_sum;
 
   // Take the request
@@ -229,11 +232,19 @@ module table_ctrl (
   assign pipeline_empty = at_boundary & ib_empty & seq_idle & !unpack_busy & !recon_busy;
   assign enter_stopped = ctrl_stop & !stopped & pipeline_empty;
 
+  assign stopped_next = ctrl_stop & (stopped | pipeline_empty);
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       stopped <= 1'b0;
     else
-      stopped <= ctrl_stop & (stopped | pipeline_empty);
+      stopped <= stopped_next;
+
+  // Hand the twiddle port to the tables with a copy of stopped that has no
+  // reset. It clears on the first edge in reset, so that an assertion of
+  // rst_n never moves the address of a table write in flight.
+  always @(posedge clk)
+    table_port <= stopped_next;
 
   assign accept_open = (loaded == 4'hF) & !ctrl_stop;
   assign cfg_trim = trim;
@@ -255,7 +266,8 @@ module table_ctrl (
     else
       irq_pending <= |(irq_status & irq_enable);
 
-  // Count events; SAT_COUNT sticks at its maximum
+  // Count events; DROP_COUNT and SAT_COUNT stick at their maximum
+  assign drop_sum = {1'b0, drop_count} + {16'd0, hdr_error} + {16'd0, len_error};
   assign sat_sum = {1'b0, sat_count} + {16'd0, fwd_sat} + {16'd0, inv_sat};
 
   always @(posedge clk or negedge rst_n)
@@ -265,7 +277,7 @@ module table_ctrl (
       sat_count <= 16'd0;
     end else begin
       line_count <= line_count + {15'd0, line_sent};
-      drop_count <= drop_count + {15'd0, hdr_error} + {15'd0, len_error};
+      drop_count <= drop_sum[15:0] | {16{drop_sum[16]}};
       sat_count <= sat_sum[15:0] | {16{sat_sum[16]}};
     end
 

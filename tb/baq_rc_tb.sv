@@ -18,7 +18,7 @@ module baq_rc_tb;
   localparam [13:0] LINE_COUNT_ADDR = 14'h002C;
   localparam [13:0] DROP_COUNT_ADDR = 14'h0030;
   localparam [13:0] SAT_COUNT_ADDR = 14'h0034;
-  localparam [31:0] ID_VALUE = 32'hBA0C0001;
+  localparam [31:0] ID_VALUE = 32'hBA0C0002;
 
   // Register fields
   localparam [31:0] STOPPED = 32'h1;
@@ -61,6 +61,7 @@ module baq_rc_tb;
   localparam MAX_SAMPLES = 16384;
   localparam MAX_PACKETS = 16;
   localparam MAX_PRINTED_FAILURES = 40;
+  localparam DROP_COUNT_LIMIT = 65535;
 
   // Clocks and resets
   real core_period_ns;
@@ -1179,7 +1180,8 @@ module baq_rc_tb;
         fail($sformatf("line %0d stopped after %0d samples", l, position));
     wait_status(BUSY, 0, 4 * LINE_PERIOD, "STATUS.BUSY after the last line");
     check_read(LINE_COUNT_ADDR, lines_since_reset & 32'hFFFF, "lines sent");
-    check_read(DROP_COUNT_ADDR, drops_since_reset & 32'hFFFF, "packets dropped");
+    check_read(DROP_COUNT_ADDR, drops_since_reset < DROP_COUNT_LIMIT ? drops_since_reset : DROP_COUNT_LIMIT,
+               "packets dropped");
     check_read(SAT_COUNT_ADDR, saturations_since_reset, "saturated butterflies");
     reg_read(IRQ_STATUS_ADDR, value);
     if ((saturations_since_reset > 0) != ((value & SAT) != 0))
@@ -1724,15 +1726,20 @@ module baq_rc_tb;
     $display("bus checks done at cycle %0d", cycle);
   endtask
 
-  // Run malformed: dropped packets among good ones, and a DMA pause
+  // Run malformed: dropped packets among good ones, and a DMA pause; then one-word packets dropped back to back
+  // up to and past the limit of DROP_COUNT, before the last packet of the case
   task automatic run_malformed();
     int good_seen;
     int drops;
+    int last;
     reg [31:0] status;
     reg [31:0] flag;
 
     require_set_a();
     prepare(0);
+    last = packet_count - 1;
+    if (packet_check[last] != GOOD)
+      fail("the last packet of case malformed is not a good one");
     reg_write(IRQ_ENABLE_ADDR, HDR_ERR | LEN_ERR);
     // Pause inside the fourth good packet
     good_seen = 0;
@@ -1748,7 +1755,7 @@ module baq_rc_tb;
     end
 
     drops = 0;
-    for (int p = 0; p < packet_count; p++) begin
+    for (int p = 0; p < last; p++) begin
       send_stream(p, p);
       if (packet_check[p] != GOOD) begin
         drops++;
@@ -1772,7 +1779,57 @@ module baq_rc_tb;
         $display("packet %0d dropped as expected (%s)", p, flag == HDR_ERR ? "HDR_ERR" : "LEN_ERR");
       end
     end
+
+    // Bring DROP_COUNT to one below its limit, step into it, and hold it there with both kinds of drop
+    send_drops(DROP_COUNT_LIMIT - 1 - drops_since_reset);
+    check_read(DROP_COUNT_ADDR, DROP_COUNT_LIMIT - 1, "one drop below its limit");
+    send_drops(1);
+    check_read(DROP_COUNT_ADDR, DROP_COUNT_LIMIT, "at its limit");
+    send_drops(1000);
+    check_read(DROP_COUNT_ADDR, DROP_COUNT_LIMIT, "after 1,000 drops at its limit");
+    reg_read(IRQ_STATUS_ADDR, status);
+    if ((status & (HDR_ERR | LEN_ERR)) != (HDR_ERR | LEN_ERR))
+      fail($sformatf("IRQ_STATUS 0x%02h after one-word drops of both kinds", status));
+    reg_write(IRQ_STATUS_ADDR, HDR_ERR | LEN_ERR);
+
+    // Decode the last packet after the drops
+    send_stream(last, last);
     finish_traffic(12 * LINE_PERIOD);
+    check_read(ID_ADDR, ID_VALUE, "at the end of the run");
+  endtask
+
+  // Offer one-word packets, a header with a wrong sync byte and a good header in turn, each with in_last, one
+  // a cycle while in_ready is high; the ingress drops every one
+  task automatic send_drops(input int count);
+    int start;
+    int sent;
+    reg [31:0] header;
+
+    start = cycle;
+    sent = 0;
+    while (sent < count) begin
+      header = next_random();
+      if (drops_since_reset % 2 == 0) begin
+        header[31:24] = header[31:24] == 8'hBA ? 8'hBB : header[31:24];
+      end else begin
+        header[31:24] = 8'hBA;
+        header[23:20] = 3 + header[21:20] % 3;
+      end
+      @(negedge clk_core);
+      in_valid = 1;
+      in_data = header;
+      in_last = 1;
+      do
+        @(posedge clk_core);
+      while (!in_ready);
+      sent++;
+      drops_since_reset++;
+    end
+    @(negedge clk_core);
+    in_valid = 0;
+    in_last = 0;
+    $display("%0d one-word packets dropped in %0d cycles, %0d since reset, cycle %0d", count, cycle - start,
+             drops_since_reset, cycle);
   endtask
 
   // Run unloaded: packets refused until every table is marked

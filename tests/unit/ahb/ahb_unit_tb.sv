@@ -642,11 +642,11 @@ module ahb_unit_tb;
     integer reads_before;
 
     $display("%0t: hclk registers", $time);
-    expect_read(A_ID, 32'hBA0C0001);
+    expect_read(A_ID, 32'hBA0C0002);
     expect_read(A_SCRATCH, 32'd0);
     expect_read(A_BRIDGE, 32'd1);
     expect_write(A_ID, 32'h12345678, OKAY);
-    expect_read(A_ID, 32'hBA0C0001);
+    expect_read(A_ID, 32'hBA0C0002);
     expect_write(A_BRIDGE, 32'hFFFFFFFF, OKAY);
     expect_read(A_BRIDGE, 32'd1);
     for (i = 0; i < 8; i = i + 1) begin
@@ -671,7 +671,7 @@ module ahb_unit_tb;
       fail($sformatf("SCRATCH read after a write in the next cycle: 0x%08x", x_rdata[1]));
     if (x_waits[0] != 0 || x_waits[1] != 0 || x_waits[2] != 0)
       fail("hclk register with wait states");
-    if (x_rdata[2] != 32'hBA0C0001)
+    if (x_rdata[2] != 32'hBA0C0002)
       fail("ID in a pipelined read");
     if (x_resp[3] != OKAY || x_resp[4] != OKAY || x_rdata[4] != 32'h155)
       fail($sformatf("TRIM write and read in sequence: 0x%08x", x_rdata[4]));
@@ -881,16 +881,42 @@ module ahb_unit_tb;
     expect_read(A_IRQ_STATUS, 32'h00);
 
     $display("%0t: counter limits", $time);
-    pulse_many(65533, 0, 0, 1, 0, 0);
+    pulse_many(65532, 0, 0, 1, 0, 0);
+    expect_read(A_LINE_COUNT, 32'h0000_FFFF);
+    pulse_events(0, 0, 1, 0, 0);
     expect_read(A_LINE_COUNT, 32'h0000_0000);
-    pulse_many(32766, 1, 1, 0, 0, 0);
-    expect_read(A_DROP_COUNT, 32'h0000_0000);
+    pulse_many(32764, 1, 1, 0, 0, 0);
+    pulse_events(1, 0, 0, 0, 0);
+    expect_read(A_DROP_COUNT, 32'h0000_FFFD);
+    pulse_events(1, 1, 0, 0, 0);
+    expect_read(A_DROP_COUNT, 32'h0000_FFFF);
+    pulse_events(1, 0, 0, 0, 0);
+    expect_read(A_DROP_COUNT, 32'h0000_FFFF);
+    pulse_events(0, 1, 0, 0, 0);
+    expect_read(A_DROP_COUNT, 32'h0000_FFFF);
+    pulse_events(1, 1, 0, 0, 0);
+    expect_read(A_DROP_COUNT, 32'h0000_FFFF);
     pulse_many(32765, 0, 0, 0, 1, 1);
     expect_read(A_SAT_COUNT, 32'h0000_FFFE);
     pulse_events(0, 0, 0, 1, 1);
     expect_read(A_SAT_COUNT, 32'h0000_FFFF);
     pulse_events(0, 0, 0, 1, 0);
     expect_read(A_SAT_COUNT, 32'h0000_FFFF);
+
+    $display("%0t: DROP_COUNT steps into its limit from 0xFFFE", $time);
+    restart_core();
+    expect_read(A_DROP_COUNT, 32'h0000_0000);
+    pulse_many(32767, 1, 1, 0, 0, 0);
+    expect_read(A_DROP_COUNT, 32'h0000_FFFE);
+    pulse_events(1, 1, 0, 0, 0);
+    expect_read(A_DROP_COUNT, 32'h0000_FFFF);
+    restart_core();
+    pulse_many(65534, 0, 1, 0, 0, 0);
+    expect_read(A_DROP_COUNT, 32'h0000_FFFE);
+    pulse_events(0, 1, 0, 0, 0);
+    expect_read(A_DROP_COUNT, 32'h0000_FFFF);
+    pulse_many(40, 1, 1, 0, 0, 0);
+    expect_read(A_DROP_COUNT, 32'h0000_FFFF);
 
     $display("%0t: reset synchronizer bypass", $time);
     test_mode = 1'b1;
@@ -940,6 +966,14 @@ module ahb_unit_tb;
     line_sent_drive = 1'b0;
     fwd_sat = 1'b0;
     inv_sat = 1'b0;
+  endtask
+
+  // Reset the core alone between accesses and wait until its registers can be reached again
+  task automatic restart_core;
+    rst_n = 1'b0;
+    hclk_cycles(4);
+    rst_n = 1'b1;
+    recover();
   endtask
 
   // Resets of each domain in mid-access
@@ -1102,7 +1136,7 @@ module ahb_unit_tb;
     expect_read(A_BRIDGE, 32'h0000_0002);
     expect_read_error(A_TRIM);
     table_write(twiddle_addr(7), ERROR);
-    expect_read(A_ID, 32'hBA0C0001);
+    expect_read(A_ID, 32'hBA0C0002);
     rst_n = 1'b1;
     stop_model = 1'b0;
     recover();
