@@ -430,12 +430,13 @@ The structural faults are found before the simulation is built. The ``scan_enabl
 connections intact, so only the simulation finds it. The clock tree cases use ``hclk``, whose tree passes on
 the flow's database, because ``clk_core`` fails there already.
 
-Revision 2 targets
-------------------
+The ECO of revision 2 from Release 1.7
+--------------------------------------
 
-Revision 2 (:doc:`specification`, *Revision 2*) is built and checked from a patched copy of the sources.
-Its targets are in ``eco/eco.mk``. The times are from one run each at commit 1950cee on four cores
-(``taskset``), with nothing else of the project running.
+Revision 2 was first built as a functional ECO on Release 1.7's routed database. Its function is now in the
+tree, and Release 1.8 is a new layout of it, so the ECO's patch (``eco/rev2.patch``), scripts and targets
+(``eco/eco.mk``, ``eco/layout.mk``) are no longer part of the build or of CI. They run at commit 8d841fb,
+where the Makefile includes them. Their results there:
 
 .. list-table::
    :header-rows: 1
@@ -445,52 +446,22 @@ Its targets are in ``eco/eco.mk``. The times are from one run each at commit 195
      - what it does
      - result
    * - ``eco-rev2-tree``
-     - copies ``rtl``, ``tb``, ``tests``, ``model``, ``constraints`` and ``design.json`` of the committed
-       tree to ``build/eco_rev2/tree``, applies ``eco/rev2.patch`` with no fuzz, and writes
-       ``build/eco_rev2/design.json`` (``eco/rev2_design.py``). It is redone only when the patch, the script
-       or the committed sources change in content
-     - made in under 1 s; a new date alone remakes nothing
-   * - ``signoff-function-rev2`` (in ``make ci``)
+     - copies the committed sources to ``build/eco_rev2/tree``, applies ``eco/rev2.patch`` with no fuzz,
+       and writes the tree's design JSON (``eco/rev2_design.py``)
+     - made in under 1 s at commit 1950cee; a new date alone remakes nothing
+   * - ``signoff-function-rev2``
      - sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` on
        ``signoff/baq_rc_rev2.toml``
-     - all pass (``lock`` not applicable in a checkout without the lock beside it); lines 100%, branches
-       99.8%; mutants 29 of 30 and 18 of 20; 233 s
-   * - ``unit-rev2``
-     - the AHB unit bench of the patched tree, with the step of ``DROP_COUNT`` into 0xFFFF by one and by
-       two and the ``LINE_COUNT`` wrap
-     - 13 of 13 runs pass, 93 s
-   * - ``xprop-rev2``
-     - the four-state reset simulation on the patched RTL
-     - XPROP PASS in all 3 cases, 1 s
-
-The layout ECO's own stops have targets in ``eco/layout.mk``. They read Release 1.7's final database, so they
-run outside CI, beside ``test-checks``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 46 32
-
-   * - target
-     - what it does
-     - result
+     - all pass at commit 8d841fb in CI
    * - ``test-eco-stop``
      - synthesizes a copy of the tree with ``tests/cases/eco/rev2_enable.patch`` (the hold of ``drop_count``
-       coded as an enable), runs ``eco/cones.py`` and ``eco/function_patch.tcl`` on Release 1.7's final
-       database, and passes only if the patch stops with FLW-0941 naming
+       coded as an enable) and passes only if ``eco/function_patch.tcl`` stops with FLW-0941 naming
        ``u_tables.drop_count[0]$_DFFE_PN0P_``
-     - passes at commit 724c3a0 on run N's final database: the patch stopped on the first of 16 such
-       registers
+     - passes at commit 724c3a0 on run N's final database
    * - ``test-eco-compare``
-     - moves one start cell of revision 2's final layout by a site (``tests/checks/eco_moved_cell.tcl``) and
+     - moves one start cell of the ECO's final layout by a site (``tests/checks/eco_moved_cell.tcl``) and
        passes only if ``eco/compare_start.tcl`` stops with FLW-0951
-     - passes on run R's final database (commit 42cbdd7): the comparison stopped on ``drop_count[3]``
-
-Sign-off reads every path of a design JSON from the project's root and runs the bench there, so a copy of
-``design.json`` inside the tree would name the released RTL. ``eco/rev2_design.py`` puts the tree's folder
-in front of the RTL, bench, model and constraint paths, and keeps the case folder of the root, which the
-bench opens by its own path. It fails when that folder differs from the tree's, and when a named file is
-missing. Both were seen once, on a copy of the tree with one case file changed and with one RTL file
-removed.
+     - passes on run R's final database (commit 42cbdd7)
 
 Placement in continuous integration
 -----------------------------------

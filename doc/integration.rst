@@ -570,9 +570,9 @@ meets its output budget at ss_100C_1v60 with 1.37 ns of setup slack, the worst o
      - none
      - at most 12.5 ns from the pin to the reset synchronizer
 
-In scan shift every port has a quarter of the 40 ns period, 10 ns, each way. An AHB access to a core
-register or table takes 9 to 11 wait states, and :doc:`interface` (*Access latency*) gives the count for
-each.
+In scan shift every port has a quarter of the 40 ns period, 10 ns, each way. With ``clk_core`` at 80 MHz and
+``hclk`` at 50 MHz, an AHB access to a core register or table takes 9 to 11 wait states, and :doc:`interface`
+(*Access latency*) gives the count for each.
 
 Scan
 ----

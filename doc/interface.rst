@@ -147,17 +147,21 @@ Packet checks
 A packet with a wrong sync byte or a rate outside 3 to 5 has a header error. A header-correct packet whose
 ``in_last`` comes before, or does not come with, word 2 + 64 x rate has a length error. A packet with either
 error is dropped whole: every word up to and including the one with ``in_last`` is accepted and discarded,
-none of it is decoded, and ``IRQ_STATUS.HDR_ERR`` or ``IRQ_STATUS.LEN_ERR`` is set and ``DROP_COUNT``
-counts it. The packet that follows is decoded normally. A packet is decoded only once all of its words are in
-the ingress buffer, so a pause of the DMA inside a packet never holds back lines that were accepted earlier.
+none of it is decoded, and ``IRQ_STATUS.HDR_ERR`` or ``IRQ_STATUS.LEN_ERR`` is set and ``DROP_COUNT`` counts
+it. The bit is set, and ``DROP_COUNT`` counts, one ``clk_core`` cycle after the word that shows the error is
+taken. That word is the header word for a header error. For a length error it is the word with an early
+``in_last``, or word 2 + 64 x rate if it comes without ``in_last``. The packet that follows is decoded
+normally. A packet is decoded only once all of its words are in the ingress buffer, so a pause of the DMA
+inside a packet never holds back lines that were accepted earlier.
 
 Input flow control
 ------------------
 
 ``in_ready`` is low in core reset. Between packets (after a word with ``in_last``, and after reset) it is low
-while any table is not marked loaded (``LOADED`` is not 0xF), while ``CTRL.STOP`` is set, or while the
-512-word ingress buffer is full. Inside a packet it is low only while the buffer is full. So ``CTRL.STOP``
-takes effect at the next packet boundary, and a packet that has started is always taken whole.
+exactly while any table is not marked loaded (``LOADED`` is not 0xF), while ``CTRL.STOP`` is set, or while
+the 512-word ingress buffer is full, and high otherwise. Inside a packet it is low only while the buffer is
+full. So ``CTRL.STOP`` takes effect at the next packet boundary, and a packet that has started is always
+taken whole. The source may lower ``in_valid``, and change the word, before the word is taken.
 
 Output
 ------
@@ -166,12 +170,16 @@ Each line is sent as the samples at addresses ``trim`` to 1,023, in address orde
 of the ``TRIM`` register when the line's header word was accepted. Every sample carries the line's tag, and
 ``out_last`` is high with address 1,023. ``out_valid`` is low in core reset. Lines are sent in the order their
 packets were accepted, and the samples of two lines never interleave. A held ``out_ready`` stalls the output
-without loss, then the fill of the line buffer, then ``in_ready``.
+without loss, then the fill of the line buffer, then ``in_ready``. While ``out_ready`` is low, an offered
+sample (``out_valid``, ``out_data``, ``out_tag``, ``out_last``) holds until it is taken.
 
 Every accepted packet is sent without any later packet. Once ``out_ready`` is held high, a line's last sample
-leaves within three line periods (3 x 6,000 cycles) of its packet's last word; a packet that waits in the
-ingress buffer behind earlier packets (a burst) instead starts its line within one line period (6,000 cycles)
-of the start of the line before it.
+leaves within four line periods (4 x 6,000 cycles) of its packet's last word. A packet whose last word is
+taken while another packet is still in the ingress buffer (a burst) instead starts its line within one line
+period (6,000 cycles) of the start of the line before it. A line period can run longer once: when a lone
+packet's fill starts just before the engines finish, the rotation waits for that fill, and the period lasts
+up to the engine time plus one fill (about 6,260 cycles). A burst packet behind it then starts its line up to
+that long after the line before it.
 
 Sample values
 -------------
@@ -230,7 +238,7 @@ Two revisions of ``baq_rc`` exist. They have the same ports and register map, an
      - core
      - RO
      - [0] ``STOPPED``; [1] ``NOT_LOADED`` (``LOADED`` is not 0xF); [2] ``STOP`` (copy of ``CTRL.STOP``);
-       [3] ``BUSY`` (a packet or a line is held anywhere in the block)
+       [3] ``BUSY`` (from the first word of a packet until no word, packet or line is held in the block)
    * - 0x0018
      - ``LOADED``
      - core
@@ -296,16 +304,19 @@ Two revisions of ``baq_rc`` exist. They have the same ports and register map, an
      - {cos[31:16], sin[15:0]} of 2 pi k / 1024, Q1.15, k = 0 to 255
 
 Register reads return 0 in bits not listed. ``IRQ_STATUS`` bits are set by their events and cleared by writing
-1; an event in the same cycle as the clearing write wins. ``irq`` is high while any enabled status bit is set,
-after a synchronizer delay of two to three ``hclk`` cycles.
+1; an event in the same cycle as the clearing write wins. ``irq`` is high while any enabled status bit is set.
+It follows at the second ``hclk`` edge after the ``clk_core`` edge that follows a change of an ``IRQ_STATUS``
+or ``IRQ_ENABLE`` bit, or at the third if its synchronizer resolves late.
 
 Access latency
 --------------
 
 An access to a *core* register or table crosses to ``clk_core`` through a two-flop synchronizer, is served
 by ``table_ctrl``, which registers its answer, and returns to ``hclk`` through a second two-flop
-synchronizer. Reads and writes take the same time. With ``clk_core`` at 80 MHz and ``hclk`` at 50 MHz the
-data phase has these wait states:
+synchronizer. Reads and writes take the same time. Either clock may run at any frequency up to its rated one,
+in any ratio to the other. Only the wait states below, and the time until ``BRIDGE.CORE_READY`` rises after
+a reset, depend on the ratio. With ``clk_core`` at 80 MHz and ``hclk`` at 50 MHz the data phase has these
+wait states:
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +340,12 @@ data phase has these wait states:
    * - a table while not ``STOPPED`` (ERROR)
      - 1
      - 10, the last one the first cycle of the ERROR response
+   * - an address in no register or table, from 0x0010 up (ERROR)
+     - 1
+     - 10, the last one the first cycle of the ERROR response
+   * - the hole at 0x000C, and every access that is not a word at a word address (ERROR)
+     - none
+     - 1, the first cycle of the ERROR response
 
 The count depends on the phase between the two clocks, and a synchronizer that resolves late can add one
 ``hclk`` cycle, so software must wait for ``hreadyout`` and not count cycles. The counts above were measured
@@ -339,9 +356,11 @@ Tables and the stopped state
 
 A table access (read or write) is served only while ``STATUS.STOPPED`` is 1. Any other table access ends with
 ERROR and changes nothing. ``STOPPED`` is 1 when ``CTRL.STOP`` is 1, the input is between packets, and the
-ingress buffer, the decoding pipeline, all three line buffers and the output are empty. It stays 1 until
-``CTRL.STOP`` is cleared. So every line accepted before ``STOP`` was set is processed and sent with the tables
-and registers it started with, and a table access never meets a running engine.
+ingress buffer, the decoding pipeline, all three line buffers and the output are empty. It is set within two
+``clk_core`` cycles once ``CTRL.STOP`` is 1 and the last sample has been taken (or the last word of a packet
+that is dropped). It stays 1 until ``CTRL.STOP`` is cleared. So every line accepted before ``STOP`` was set is
+processed and sent with the tables and registers it started with, and a table access never meets a running
+engine.
 
 ``LOADED`` is written by software and cleared by core reset. Lines are refused while it is not 0xF. Writing a
 table does not change ``LOADED``. ``TRIM`` and ``REF_EXP`` can be written at any time; each packet uses the
@@ -361,13 +380,14 @@ Resets
      - ``in_ready`` low; the packet in progress and all packets in the ingress buffer are lost
      - unaffected
    * - lines in flight
-     - lost; ``out_valid`` low from the first ``clk_core`` edge of reset
+     - lost; ``out_valid`` low while ``rst_n`` is low
      - unaffected
    * - core registers
      - reset to 0 (``LOADED`` too)
      - unchanged
    * - tables (register files, SRAMs)
-     - contents kept, but ``LOADED`` is 0, so lines are refused until software marks them again
+     - contents kept, a write in flight too, which lands at its own address or not at all; ``LOADED`` is 0,
+       so lines are refused until software marks them again
      - contents kept
    * - hclk registers
      - unchanged
@@ -384,9 +404,10 @@ Resets
      - hclk registers are served from the first cycle; a core register access waits (``hreadyout`` low)
        until ``CORE_READY`` is 1, then completes normally
 
-At power-up both resets must be asserted at least once. Each reset alone brings its own domain's outputs
-to known values (``make xprop`` shows this for the control outputs), but an hclk half that was never reset
-may issue an access with an unknown address and data once the link comes up, and no design can keep it
+Either reset may be a pulse of any length down to the flip-flops' minimum reset pulse width, and acts as a
+longer one. At power-up both resets must be asserted at least once. Each reset alone brings its own domain's
+outputs to known values (``make xprop`` shows this for the control outputs), but an hclk half that was never
+reset may issue an access with an unknown address and data once the link comes up, and no design can keep it
 from writing core registers.
 
 Contention

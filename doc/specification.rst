@@ -81,12 +81,16 @@ Memories
      - output, forward or inverse engine reads
    * - ``u_rep_e``, ``u_rep_o``
      - 512 x 32 each
-     - ``table_ctrl``, while granted
+     - ``table_ctrl``, while stopped
      - forward engine reads (tenth pass)
    * - ``u_tw``
      - 256 x 32
-     - forward engine reads; ``table_ctrl`` while granted
+     - forward engine reads; ``table_ctrl`` while ``table_port`` is 1
      - inverse engine reads
+
+``table_ctrl`` reaches port 0 of ``u_tw`` while ``table_port`` is 1. ``table_port`` is a copy of ``stopped``
+without reset, which clears at the first ``clk_core`` edge in reset, so a core reset never moves the address
+of a table write in flight. Such a write lands at its own address or not at all.
 
 Sample address a (0 to 1,023) of a line buffer or of the replica lives in bank ``a[9]^a[8]^...^a[0]``
 (address parity; 0 is ``_e``, 1 is ``_o``) at row ``a[9:1]``. The two addresses of a radix-2 butterfly
@@ -108,9 +112,13 @@ r - 1 and the inverse buffer r + 1, modulo 3. Each buffer has a line-valid bit, 
 - The rotation advances at a clock edge where the fill is idle or has finished its line, both engines and the
   output are idle, and some buffer holds a valid line. A fill slot that took no packet moves on marked empty,
   and the engines and output skip empty buffers. So every accepted line leaves with no later packet needed,
-  within three line periods of its packet's last word, or, for a packet queued in the ingress buffer behind
-  others, starting within one line period of the line before it, and the block goes idle once every line
-  has left.
+  and the block goes idle once every line has left. With ``out_ready`` held high, a line's last sample
+  leaves within four line periods of its packet's last word (it can wait one period for the fill slot). A
+  packet whose last word is taken while another packet is still in the ingress buffer (a burst) instead
+  starts its line within one line period of the start of the line before it. The rotation waits for a fill
+  that has started, so a period in which a fill starts just before the engines finish lasts up to the engine
+  time plus one fill (about 6,260 cycles), and a burst packet behind it starts its line that long after the
+  line before it.
 - The fill starts a line only in a cycle without rotation, when the unpacker has a whole packet.
 - Each line has a descriptor: tag, ``trim``, ``ref_exp`` (sampled when the header word was accepted), peak and
   exponent. The fill writes the descriptor of its buffer; the forward engine adds its exponent and replaces
@@ -294,31 +302,25 @@ therefore gives 0xFFFF, and a step of two from 0xFFFD reaches it exactly. The in
 the two events in a cycle, since each accepted word ends at most one packet, so only the AHB unit bench,
 which drives the events directly, reaches the step of two. No flip-flop and no port is added. A hold coded
 with an enable would have given synthesis another register cell, whose instance names differ from those of
-Release 1.7, so the ECO below would have had to replace 16 placed flip-flops on the frozen clock tree and
+Release 1.7, so an ECO would have had to replace 16 placed flip-flops on the frozen clock tree and
 scan chains.
 
-Revision 2 is made as a functional ECO on the routed database of Release 1.7, so the RTL, bench and scripts
-of Release 1.7 stay as they are and ``make`` still rebuilds it. The changes to the RTL and the benches are one
-patch, ``eco/rev2.patch``. ``make eco-rev2-tree`` applies it to a copy of the committed sources in
-``build/eco_rev2/tree``, and ``signoff/baq_rc_rev2.toml`` signs off that copy with the same limits. The
-``malformed`` run of the patched bench and the patched AHB unit bench test both registers
-(:doc:`design_review`, E3).
+Revision 2 is the function of the RTL in this tree, and Release 1.8 is a new layout of it, with the
+twiddle port select of *Memories* that keeps a table write in flight through a core reset. Revision 2 was
+first made as a functional ECO on the routed database of Release 1.7, with the RTL and bench changes as one
+patch (``eco/rev2.patch``) and its scripts in ``eco/``. Those no longer take part in the build, and they run
+at commit 8d841fb:
 
-The layout ECO (``make eco-rev2``, ``eco/layout.mk``) runs on a copy of Release 1.7's final database:
-
-1. ``eco/cones.py`` synthesizes nothing itself. It compares every register, SRAM and output-port input of the
-   patched netlist with that of Release 1.7's netlist by proof, with cone inputs matched by name, and writes
-   the fan-in cones of the inputs that differ. Any point that the proof cannot decide stops the ECO.
+1. ``eco/cones.py`` compares every register, SRAM and output-port input of the patched netlist with that of
+   Release 1.7's netlist by proof, with cone inputs matched by name, and writes the fan-in cones of the
+   inputs that differ. Any point that the proof cannot decide stops the ECO.
 2. ``eco/function_patch.tcl`` stops, naming the register, if a register of the patched netlist has no
    instance of that name in the database. It then disconnects the changed data pins, sweeps the gates left
-   without a load, copies the cones, and joins each cone input to the net that a swept gate read, or to the
-   net of the source's buffer tree nearest the changed registers. The new cells are placed on free sites
-   beside their registers and legalized with every start cell locked, and the changed nets are routed with
-   the clock-trunk wires held.
-3. The round's routes follow as in Release 1.7's repair rounds: trunk nets, up to five antenna rounds, fill.
-4. ``eco/repair.tcl`` runs one repair round (design rules, setup with 0.05 ns margin, hold) on the flow's
-   extraction, with every start cell kept from the resizer and locked, and routes what it changed; the
-   round's routes follow again, then the finish and GDS.
+   without a load, copies the cones, and joins each cone input to the net that a swept gate read. The new
+   cells are placed on free sites beside their registers with every start cell locked, and the changed nets
+   are routed with the clock-trunk wires held.
+3. ``eco/repair.tcl`` runs one repair round (design rules, setup with 0.05 ns margin, hold) on the flow's
+   extraction with every start cell locked, and routes what it changed; the finish and GDS follow.
 
 The ECO's own goals in ``signoff/baq_rc_rev2.toml`` follow from the size of the patch. The cones of the 18
 changed registers (``drop_count[15:0]``, ``hrdata[1:0]``) hold 107 cells and replace 65 gates, and 169 nets
@@ -373,8 +375,8 @@ after the address); replica (forward only) ``rep_en``, ``rep_addr_e[8:0]``, ``re
 
 ``out_stage``: ``clk``, ``rst_n``, ``start`` (pulse) with ``desc_tag[15:0]``, ``desc_exp[5:0]``,
 ``desc_trim[9:0]``, ``desc_ref_exp[5:0]``; ``rd_en_e``, ``rd_en_o``, ``rd_row[8:0]``, ``rd_data_e[31:0]``,
-``rd_data_o[31:0]``; ``out_valid``, ``out_ready``, ``out_data``, ``out_tag``, ``out_last``; ``active``,
-``done`` (pulse), ``line_sent`` (pulse), ``fill_limit[10:0]``.
+``rd_data_o[31:0]``; ``out_valid``, ``out_ready``, ``out_data``, ``out_tag``, ``out_last``; ``done``
+(pulse), ``line_sent`` (pulse), ``fill_limit[10:0]``.
 
 ``line_seq``: ``clk``, ``rst_n``, ``fill_req``, ``fill_grant``, ``line_start`` with ``hdr_tag``, ``hdr_trim``,
 ``hdr_ref_exp``, ``fill_done`` with ``fill_peak``; ``role_0[1:0]``, ``role_1[1:0]``, ``role_2[1:0]``,
@@ -384,16 +386,15 @@ after the address); replica (forward only) ``rep_en``, ``rep_addr_e[8:0]``, ``re
 
 ``table_ctrl``: ``clk``, ``rst_n``; bridge ``req_valid`` (pulse), ``req_write``, ``req_addr[13:2]``,
 ``req_wdata[31:0]``, ``resp_valid`` (pulse), ``resp_error``, ``resp_rdata[31:0]``; ``accept_open``,
-``cfg_trim``, ``cfg_ref_exp``, ``stopped`` (grant), inputs ``seq_idle``, ``ib_empty``, ``at_boundary``,
-``unpack_busy``, ``recon_busy``, events ``hdr_error``, ``len_error``, ``line_sent``, ``fwd_sat``,
-``inv_sat``; ``irq_pending``; recon table port; table port 0 of ``u_rep_e``, ``u_rep_o`` and ``u_tw``:
-``tp_rep_en_e``, ``tp_rep_en_o``, ``tp_tw_en``, ``tp_we``, ``tp_addr[8:0]``, ``tp_wdata[31:0]``,
-``rep_rdata_e``, ``rep_rdata_o``, ``tw_rdata``.
+``cfg_trim``, ``cfg_ref_exp``, ``stopped``, ``table_port`` (selects ``table_ctrl`` on port 0 of ``u_tw``),
+inputs ``seq_idle``, ``ib_empty``, ``at_boundary``, ``unpack_busy``, ``recon_busy``, events ``hdr_error``,
+``len_error``, ``line_sent``, ``fwd_sat``, ``inv_sat``; ``irq_pending``; recon table port; table port 0 of
+``u_rep_e``, ``u_rep_o`` and ``u_tw``: ``tp_rep_en_e``, ``tp_rep_en_o``, ``tp_tw_en``, ``tp_we``,
+``tp_addr[8:0]``, ``tp_wdata[31:0]``, ``rep_rdata_e``, ``rep_rdata_o``, ``tw_rdata``.
 
 ``cfg_bridge``: hclk half ``hclk``, ``hresetn``, ``h_req`` (pulse), ``h_write``, ``h_addr[13:2]``,
 ``h_wdata[31:0]``, ``h_done`` (pulse), ``h_error``, ``h_rdata[31:0]``, ``h_core_ready``,
-``h_core_in_reset``; core half ``clk_core``, ``core_rst_n``, ``test_mode``, and the ``table_ctrl`` request
-port above.
+``h_core_in_reset``; core half ``clk_core``, ``core_rst_n``, and the ``table_ctrl`` request port above.
 
 ``ahb_regs``: the AHB-Lite ports, ``irq_pending`` (from the core, synchronized inside), ``irq``, and the
 hclk half of ``cfg_bridge``.

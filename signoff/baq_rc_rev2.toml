@@ -30,10 +30,9 @@ except = [
 ]
 reason = "swept gates of the replaced cones of drop_count and hrdata[1:0]"
 
-# Bounds from the size of the patch: its 107 cone cells, and as many again for the repair round's buffers
-# and sizing; no start cell moves; the 169 nets that the patch changes, as many again that the router moves
-# beside them, and two for each buffer that the cells' bound leaves to the repair round (214 - 107), since a
-# buffer changes one net and makes another
+# Bounds from the size of the patch: its 107 cone cells, and as many again for the repair round's buffers,
+# antenna diodes and sizing; no start cell moves; the 169 nets that the patch changes, and a little over twice
+# that for the nets that the router moves beside them and the repair round's nets
 [[goal]]
 figure = "cells_added"
 max = 214
@@ -44,4 +43,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 552
+max = 400

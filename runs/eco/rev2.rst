@@ -64,10 +64,9 @@ routes of the repair round had moved its wire, and the flow's extraction before 
 0.702 ns. ``net26041`` read 0.727 ns in run N and 0.752 ns in the flow's extraction after the patch's own route. Both are start nets
 with weak drivers that the router moved beside the nets it routed, so run P's load buffers did not help
 them, and run Q's driver buffers did. Run Q's last fault was a new cell that the round had sized to the
-limit in the flow's extraction, which reads lower than sign-off's, so run R repairs with margin. The goal
-``nets_rerouted`` was first set at twice the patch's nets; each buffer of the round changes one start net
-and makes another, so the goal now counts two nets for each buffer that the cells' bound leaves to the
-round (552).
+limit in the flow's extraction, which reads lower than sign-off's, so run R repairs with margin. After run Q the goal
+``nets_rerouted`` was raised from 400 to 552, to count two nets for each repair buffer. It is set back to
+400, the figure derived from the patch before the runs, and run R's 409 misses it.
 
 Run R
 -----
@@ -107,6 +106,9 @@ simulation, hand-off checks, keep-out wiring test), and sign-off was then run al
   PASS  electrical   19 of 19 items passed, 276 s
   goals: cells_added 171 (at most 214), cells_moved 0 (at most 0), nets_rerouted 409 (at most 552)
   SIGNOFF PASS baq_rc_rev2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+That run judged the goals against the raised bound of 552. Against 400, ``nets_rerouted`` fails with 409,
+and the miss stands in ``signoff/pending`` under ``baq_rc_rev2:goals:nets_rerouted``.
 
 The ``frozen`` items ports, pins, pin order, outline, placement and clock tree each report 0 changes.
 ``make test-eco-compare`` on run R's final database stopped with FLW-0951 on the copy with
