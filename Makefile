@@ -64,6 +64,13 @@ unit:
 bench:
 	tests/run_bench.sh
 
+# Bench run late_fill, which is not in design.json: a lone packet whose fill holds the rotation just as the
+# engines finish, so a line of the burst before it starts more than one line period after the line before
+# it. It fails the output timing rule and is a listed miss.
+.PHONY: bench-late-fill
+bench-late-fill:
+	tests/run_bench.sh --outside late_fill
+
 # Four-state simulation after each reset alone and after both, and its run on a copy of the RTL with one
 # control register's reset removed, where it must fail
 .PHONY: xprop xprop-selftest

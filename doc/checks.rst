@@ -552,12 +552,10 @@ branch ends. Global placement and sign-off's runs use four threads each, so CI k
 Mutant survivors
 ----------------
 
-Sign-off's mutant draw leaves the same three survivors on both revisions, and no test can tell them from
-the design at a port or a register:
+Sign-off's mutant draw on the tree's RTL (``make signoff-function``, 30 of 30 and 18 of 20 caught, one
+proved equivalent) leaves two survivors, and no test can tell them from the design at a port or a register:
 
-- Mutant 30 holds ``u_tables.stopped`` at 0 in ``stopped | pipeline_empty``, which adds nothing while
-  ``STOP`` keeps words out.
-- Mutant 102 leaves ``u_fwd.rd_en`` without reset, which only reloads a read register that no unit uses
+- Mutant 104 leaves ``u_fwd.rd_en`` without reset, which only reloads a read register that no unit uses
   while the engine is idle.
-- Mutant 104 loads ``u_bridge.error_hold`` on every cycle, which differs only right after a reset, where
+- Mutant 106 loads ``u_bridge.error_hold`` on every cycle, which differs only right after a reset, where
   the access ends with ERROR either way.

@@ -40,8 +40,13 @@ First review
      - high
      - Line-valid bit per buffer; the rotation advances with an empty fill slot; empty buffers are skipped;
        the block goes idle when every line has left
-     - bench run ``single``: one packet, then a burst of three, then silence; every line out within three
-       line periods
+     - bench run ``single`` (one packet alone, a burst of three, then rate-3 packets A and B back to back
+       and C about 2,000 cycles after B, at ``TRIM`` 0 with ``out_ready`` high): every line leaves within
+       four line periods (24,000 cycles) of its packet's last word, and only a packet of a burst may instead
+       start within one line period of the line before it. The bench counts a packet as a burst when five
+       earlier lines are not yet out as its last word is taken, or four whose oldest has not started. The
+       worst line leaves 21,524 cycles after its packet's last word. ``make bench-late-fill`` fails the rule
+       and is a listed miss: a line of a burst starts 6,209 cycles after the line before it
    * - R4
      - Table accesses collide with running engines on port 0 of ``u_tw`` and ``u_rep_*``
      - high
@@ -201,9 +206,10 @@ alone.
 State of the revision 2 review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The function side is done and its runs pass. The layout ECO was built from Release 1.7's final database in
-steps (runs O to R, ``runs/eco/rev2.rst``); one ``make signoff`` from a clean checkout, which rebuilds
-Release 1.7 and then the ECO, has not been run yet.
+Revision 2's function is now in the tree, and Release 1.8 is a new layout of it. The ECO was built from
+Release 1.7's final database in steps (runs O to R, ``runs/eco/rev2.rst``), and its scripts run at commit
+8d841fb. E1, E2 and E4 concern that ECO and were shown on run R. Run R rerouted 409 nets against the ECO's
+goal of 400, a miss that stays listed under ``baq_rc_rev2`` in ``signoff/pending``.
 
 - E1: handled. The flow's synthesis of the patched RTL names all 16 ``drop_count`` registers
   ``$_DFF_PN0_``, and ``eco/function_patch.tcl`` found all 4,839 registers of the patched netlist in the
@@ -222,9 +228,55 @@ Release 1.7 and then the ECO, has not been run yet.
 - E3: handled. At commit 1950cee the patched ``malformed`` run drops 65,528 one-word packets in 65,529
   cycles, reads ``DROP_COUNT`` at 0xFFFE, at 0xFFFF after one more drop and at 0xFFFF after 1,000 more of
   both kinds, then decodes the case's last line bit-exact and reads ``ID`` as 0xBA0C0002.
-  ``make signoff-function-rev2`` passes ``design``, ``bench``, ``coverage`` (lines 100%, branches 99.8%)
-  and ``mutants`` (29 of 30 and 18 of 20 caught, the same three survivors as Release 1.7), and
-  ``make unit-rev2`` passes 13 of 13 runs. The patched benches fail on the RTL of Release 1.7, on ``ID``
+  The same runs are now the tree's own ``malformed`` run and AHB unit bench (``make bench``, ``make
+  unit``). The patched benches fail on the RTL of Release 1.7, on ``ID``
   and on ``DROP_COUNT`` after the wrap.
 - E5: handled. The register table gives ``ID`` and ``DROP_COUNT`` for each revision, with the same values
   as the patched benches check.
+
+Core reset during a table write
+-------------------------------
+
+A later reading of the resets against the memory ports found one more case, and a reading of the output
+timing one weakness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+   * - T1
+     - ``rst_n`` falls inside the setup window of a twiddle-table write. ``stopped``, which selects port 0
+       of ``u_tw``, clears at once, so ``addr0`` moves towards the forward engine's twiddle address while
+       ``csb0`` and ``web0`` are still active, and the macro can write the word into another entry that
+       software never repairs
+     - high
+     - Port 0 of ``u_tw`` is selected by ``table_port``, a copy of ``stopped`` without reset that clears at
+       the first clock edge in reset. The replica ports and the register files take their address and
+       data from registers without reset, so a reset can only drop their enable
+     - the macro models check at every change of ``addr0`` or ``din0`` between clock edges that no write
+       is active; bench run ``reset_core`` asserts ``rst_n`` between edges during a twiddle write
+   * - T2
+     - A lone packet whose fill starts just before the engines finish holds the rotation for that fill, so
+       one line period lasts up to the engine time plus one fill (about 6,260 cycles), and a line of a burst
+       that waits in that period starts more than one line period after the line before it
+     - low
+     - none in this release: the sustained line period stays 5,212 cycles, and :doc:`interface` gives the
+       longer period
+     - ``make bench-late-fill``, which fails the rule on this case (a listed miss): a line of a burst
+       starts 6,209 cycles after the line before it and leaves 27,111 cycles after its last word
+
+
+State of this reading
+~~~~~~~~~~~~~~~~~~~~~
+
+- T1: handled. On a copy of the RTL with ``stopped`` selecting the port, run ``reset_core`` stops with
+  ``BENCH FAIL baq_rc_tb.dut.u_tw.u_macro: addr0 changed from 0xc8 to 0x0 ... between clk0 edges, during
+  a write``, and sign-off's ``bench`` fails on it. On the tree's RTL the run passes, and after the recovery
+  every table word reads back with the written entry holding its old or its new word. The replica part of
+  the check is not reached, since no run resets the block during a replica write at the macro.
+- T2: open, a listed miss in ``signoff/pending``.

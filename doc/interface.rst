@@ -178,8 +178,8 @@ leaves within four line periods (4 x 6,000 cycles) of its packet's last word. A 
 taken while another packet is still in the ingress buffer (a burst) instead starts its line within one line
 period (6,000 cycles) of the start of the line before it. A line period can run longer once: when a lone
 packet's fill starts just before the engines finish, the rotation waits for that fill, and the period lasts
-up to the engine time plus one fill (about 6,260 cycles). A burst packet behind it then starts its line up to
-that long after the line before it.
+up to the engine time plus one fill (about 6,260 cycles). A line of a burst that waits in that period then
+starts up to that long after the line before it, and it is late by the same amount.
 
 Sample values
 -------------

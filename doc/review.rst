@@ -25,8 +25,15 @@ passed on the design as it stands; the run and commit are named.
      - closed: the run passes bit-exact (``make bench`` and sign-off ``bench``, commit 5f31347)
    * - R3
      - Line-valid bit per buffer; rotation with an empty fill slot; empty buffers skipped
-     - bench run ``single``
-     - closed: the run passes bit-exact (``make bench`` and sign-off ``bench``, commit 5f31347)
+     - bench run ``single``: every line within four line periods (24,000 cycles) of its packet's last word,
+       or, for a packet of a burst only, started within one line period of the line before it. A packet is
+       of a burst when five earlier lines are not yet out as its last word is taken, or four whose oldest
+       has not started
+     - closed for ``single``: the run passes bit-exact (``make bench`` and sign-off ``bench``). The worst
+       line, the last of the burst of three, leaves 21,524 cycles after its packet's last word, and packet
+       C, sent alone while the line before it waits in the fill slot, 20,715 cycles after its own. Open as
+       a listed miss: ``make bench-late-fill`` fails the rule, with a line of a burst that starts 6,209
+       cycles after the line before it and leaves 27,111 cycles after its last word
    * - R4
      - Table access only while stopped; ERROR otherwise
      - bench run ``tables``

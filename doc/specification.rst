@@ -117,8 +117,9 @@ r - 1 and the inverse buffer r + 1, modulo 3. Each buffer has a line-valid bit, 
   packet whose last word is taken while another packet is still in the ingress buffer (a burst) instead
   starts its line within one line period of the start of the line before it. The rotation waits for a fill
   that has started, so a period in which a fill starts just before the engines finish lasts up to the engine
-  time plus one fill (about 6,260 cycles), and a burst packet behind it starts its line that long after the
-  line before it.
+  time plus one fill (about 6,260 cycles), and a line of a burst that waits in that period starts up to
+  that long after the line before it. ``make bench-late-fill`` builds this case, and its burst line starts
+  6,209 cycles after the line before it.
 - The fill starts a line only in a cycle without rotation, when the unpacker has a whole packet.
 - Each line has a descriptor: tag, ``trim``, ``ref_exp`` (sampled when the header word was accepted), peak and
   exponent. The fill writes the descriptor of its buffer; the forward engine adds its exponent and replaces

@@ -261,6 +261,13 @@ def case_plain(count):
     return build
 
 
+def case_single(case, table_sets):
+    # One packet alone and a burst of three, then three rate-3 packets at TRIM 0 for the latency case
+    case_plain(4)(case, table_sets)
+    for i in range(3):
+        case.add_echo(table_sets, 3, 0)
+
+
 def full_scale_codes(case, tables, rate, gain_code):
     # Drive an echo into the extreme codes of sigma codes 56 to 63
     sigma_codes = [56 + int(c) for c in case.rng.permutation(8)]
@@ -382,7 +389,7 @@ CASE_LIST = [
     ('workload', case_workload),
     ('rates', case_rates),
     ('backpressure', case_plain(6)),
-    ('single', case_plain(4)),
+    ('single', case_single),
     ('fullscale', case_fullscale),
     ('trim', case_trim),
     ('tables', case_tables),

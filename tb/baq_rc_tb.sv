@@ -57,6 +57,7 @@ module baq_rc_tb;
 
   // Limits
   localparam LINE_PERIOD = 6000;
+  localparam LATE_FILL_LEAD = 60;
   localparam MAX_WORDS = 8192;
   localparam MAX_SAMPLES = 16384;
   localparam MAX_PACKETS = 16;
@@ -185,6 +186,10 @@ module baq_rc_tb;
   bit held_valid;
   reg [48:0] held_word;
   bit check_latency;
+  bit packet_in_burst [0:MAX_PACKETS-1];
+  int lines_inside_at_last_word [0:MAX_PACKETS-1];
+  int worst_latency [0:1];
+  int worst_latency_line [0:1];
 
   // Input driver
   int last_header_packet;
@@ -227,6 +232,8 @@ module baq_rc_tb;
   int ahb_reset_edges;
   int drops_since_reset;
 
+  bit reset_at_twiddle_write;
+
   // AHB master
   semaphore bus;
   int ahb_requested;
@@ -251,9 +258,9 @@ module baq_rc_tb;
   int ahb_wait_states;
 
   // Runs
-  localparam RUN_COUNT = 12;
+  localparam RUN_COUNT = 13;
   string run_names [0:RUN_COUNT-1] = '{"workload", "rates", "backpressure", "single", "fullscale", "trim", "tables",
-                                       "reset_core", "reset_ahb", "malformed", "unloaded", "stop"};
+                                       "reset_core", "reset_ahb", "malformed", "unloaded", "stop", "late_fill"};
   int run_index = -2;
 
   // Results
@@ -391,7 +398,7 @@ module baq_rc_tb;
     int rate;
     reg [31:0] header;
 
-    case_folder = {"tests/cases/", test_name, "/"};
+    case_folder = {"tests/cases/", test_name == "late_fill" ? "workload" : test_name, "/"};
     for (int i = 0; i < 4; i++)
       info[i] = 0;
     for (int i = 0; i < 192; i++)
@@ -491,6 +498,16 @@ module baq_rc_tb;
              packet_count, good, line_count, info[2]);
   endtask
 
+  function automatic string packet_kind(input bit burst);
+    string kind;
+
+    if (burst)
+      kind = "a packet of a burst";
+    else
+      kind = "a packet not known to be of a burst";
+    return kind;
+  endfunction
+
   // Find the expected line of a tag
   function automatic int line_of_tag(input [15:0] tag);
     for (int l = 0; l < line_count; l++)
@@ -504,6 +521,8 @@ module baq_rc_tb;
     reg [48:0] seen;
     reg [48:0] wanted;
     int line;
+    int packet;
+    int latency;
 
     seen = {out_last, out_tag, out_data};
     samples_taken++;
@@ -547,17 +566,28 @@ module baq_rc_tb;
       line_end_cycle[current_line] = cycle;
       lines_since_reset++;
       saturations_since_reset += params[line_packet[current_line]][35:20];
-      // A packet that waits in the ingress buffer behind others waits for its fill slot as well, so a line
-      // either leaves within three line periods of its last word or starts within one line period of the
-      // line before it
-      if (check_latency && cycle - last_word_cycle[line_packet[current_line]] > 3 * LINE_PERIOD
-          && !(current_line > 0 && line_state[current_line - 1] == COMPLETE
-               && line_start_cycle[current_line] - line_start_cycle[current_line - 1] <= LINE_PERIOD))
-        fail($sformatf("line %0d left %0d cycles after its last word, more than %0d, and started %0d cycles after the line before it",
-                       current_line, cycle - last_word_cycle[line_packet[current_line]], 3 * LINE_PERIOD,
-                       current_line > 0 ? line_start_cycle[current_line] - line_start_cycle[current_line - 1] : 0));
-      $display("line %0d (tag 0x%04h) complete at cycle %0d, %0d cycles after its last word", current_line,
-               line_tag[current_line], cycle, cycle - last_word_cycle[line_packet[current_line]]);
+      // A line leaves within four line periods of its packet's last word. A packet of a burst waits for the
+      // lines ahead of it, so its line may instead start within one line period of the line before it.
+      packet = line_packet[current_line];
+      latency = cycle - last_word_cycle[packet];
+      if (check_latency && latency > 4 * LINE_PERIOD) begin
+        if (!packet_in_burst[packet])
+          fail($sformatf("line %0d left %0d cycles after its last word, more than %0d, and its packet was not in a burst",
+                         current_line, latency, 4 * LINE_PERIOD));
+        else if (!(current_line > 0 && line_state[current_line - 1] == COMPLETE
+                   && line_start_cycle[current_line] - line_start_cycle[current_line - 1] <= LINE_PERIOD))
+          fail($sformatf("line %0d of a burst left %0d cycles after its last word, more than %0d, and started %0d cycles after the line before it, more than %0d",
+                         current_line, latency, 4 * LINE_PERIOD,
+                         current_line > 0 ? line_start_cycle[current_line] - line_start_cycle[current_line - 1] : 0,
+                         LINE_PERIOD));
+      end
+      if (check_latency && latency > worst_latency[packet_in_burst[packet]]) begin
+        worst_latency[packet_in_burst[packet]] = latency;
+        worst_latency_line[packet_in_burst[packet]] = current_line;
+      end
+      $display("line %0d (tag 0x%04h) complete at cycle %0d, %0d cycles after its last word, %s (%0d earlier lines inside)",
+               current_line, line_tag[current_line], cycle, latency, packet_kind(packet_in_burst[packet]),
+               lines_inside_at_last_word[packet]);
       current_line = -1;
     end
   endtask
@@ -1021,6 +1051,25 @@ module baq_rc_tb;
     return 1;
   endfunction
 
+  // Count the earlier lines not yet out
+  function automatic int earlier_lines_inside(input int p);
+    int count;
+
+    count = 0;
+    for (int q = 0; q < p; q++)
+      if (line_required(q) && line_state[packet_line[q]] != COMPLETE)
+        count++;
+    return count;
+  endfunction
+
+  // Find whether the oldest line not yet out has started to leave
+  function automatic bit oldest_line_sending(input int p);
+    for (int q = 0; q < p; q++)
+      if (line_required(q) && line_state[packet_line[q]] != COMPLETE)
+        return line_state[packet_line[q]] == SENDING;
+    return 0;
+  endfunction
+
   // Offer one packet word by word; stop at a core reset
   task automatic send_packet(input int p, output bit aborted);
     int reset_mark;
@@ -1053,6 +1102,13 @@ module baq_rc_tb;
         end
         if (in_ready)
           break;
+      end
+      // The buffers hold a fourth line only while the oldest leaves and the next fill shares its buffer, so
+      // with five earlier lines not out, or four whose oldest has not started, one is in the ingress buffer
+      if (w == packet_length[p] - 1) begin
+        lines_inside_at_last_word[p] = earlier_lines_inside(p);
+        packet_in_burst[p] = lines_inside_at_last_word[p] >= 5
+                             || (lines_inside_at_last_word[p] == 4 && !oldest_line_sending(p));
       end
       words_accepted[p]++;
       if (w == 0) begin
@@ -1314,12 +1370,20 @@ module baq_rc_tb;
     finish_traffic(20 * LINE_PERIOD);
   endtask
 
-  // Run single: one packet alone, then a burst of three
+  // Run single: one packet alone, then a burst of three, then rate-3 packets A and B back to back and C
+  // while B's line waits in the fill slot and A's is in the forward engine
   task automatic run_single();
     int start;
+    int gap;
+    int kind_index;
     reg [31:0] status;
 
     require_set_a();
+    if (packet_count != 7)
+      fail($sformatf("case single has %0d packets, not 7", packet_count));
+    for (int p = 4; p < packet_count; p++)
+      if (packet_length[p] != 195 || params[p][15:6] != 0)
+        fail($sformatf("packet %0d of case single is not a rate-3 packet at TRIM 0", p));
     prepare(0);
     check_latency = 1;
     send_stream(0, 0);
@@ -1332,8 +1396,85 @@ module baq_rc_tb;
     reg_read(STATUS_ADDR, status);
     if (status & BUSY)
       fail($sformatf("STATUS.BUSY is 1 after the single line left (STATUS 0x%08h)", status));
-    send_stream(1, packet_count - 1);
+    send_stream(1, 3);
     finish_traffic(4 * LINE_PERIOD);
+
+    // B's fill ends about 1,900 cycles after its last word and A's forward transform about 6,070 after, so
+    // C, with its last word 2,000 cycles after B's, waits in the ingress buffer until A's forward transform ends
+    send_stream(4, 5);
+    while (cycle < last_word_cycle[5] + 2000 - packet_length[6])
+      @(posedge clk_core);
+    send_stream(6, 6);
+    gap = last_word_cycle[6] - last_word_cycle[5];
+    $display("last word of packet C %0d cycles after that of packet B", gap);
+    if (gap < 1900 || gap > 5000)
+      fail($sformatf("last word of packet C came %0d cycles after that of B, not 1,900 to 5,000", gap));
+    if (packet_in_burst[6])
+      fail("packet C came as a packet of a burst, so it tests no lone packet");
+    finish_traffic(5 * LINE_PERIOD);
+    for (int kind = 0; kind < 2; kind++)
+      if (worst_latency[kind] >= 0)
+        $display("worst latency of %s: %0d cycles, line %0d (tag 0x%04h)", packet_kind(kind), worst_latency[kind],
+                 worst_latency_line[kind], line_tag[worst_latency_line[kind]]);
+    kind_index = worst_latency[1] > worst_latency[0];
+    $display("worst latency of the run: %0d cycles, line %0d, %s, against %0d", worst_latency[kind_index],
+             worst_latency_line[kind_index], packet_kind(kind_index), 4 * LINE_PERIOD);
+  endtask
+
+  // Run late_fill (not in the sign-off list): nine packets of case workload back to back, then packet 9
+  // alone, with its last word taken shortly before the engines finish the period in which line 6 is sent.
+  // Its fill then holds the rotation, and line 7 starts that much later.
+  task automatic run_late_fill();
+    int period;
+    int target;
+    int longest;
+    int longest_line;
+    int gap;
+    int packet;
+
+    require_set_a();
+    if (packet_count < 10)
+      fail($sformatf("case workload has %0d packets, not 10 or more", packet_count));
+    prepare(0);
+    check_latency = 1;
+    send_stream(0, 8);
+
+    // Time packet 9 from the line starts of packets 5 and 6
+    wait (line_state[packet_line[6]] != WAITING);
+    period = line_start_cycle[packet_line[6]] - line_start_cycle[packet_line[5]];
+    target = line_start_cycle[packet_line[6]] + period - LATE_FILL_LEAD;
+    apply_params(9);
+    while (cycle < target - packet_length[9])
+      @(posedge clk_core);
+    send_stream(9, 9);
+    $display("last word of packet 9 at cycle %0d, %0d cycles before the end of the period that began with line 6",
+             last_word_cycle[9], line_start_cycle[packet_line[6]] + period - last_word_cycle[9]);
+    if (packet_in_burst[9])
+      fail("packet 9 came as a packet of a burst, so it is no lone packet");
+    finish_traffic(6 * LINE_PERIOD);
+
+    // Longest interval between line starts, and the line that ends it
+    longest = 0;
+    longest_line = -1;
+    for (int l = 1; l <= packet_line[9]; l++) begin
+      gap = line_start_cycle[l] - line_start_cycle[l - 1];
+      if (line_state[l] == COMPLETE && line_state[l - 1] == COMPLETE && gap > longest) begin
+        longest = gap;
+        longest_line = l;
+      end
+    end
+    if (longest_line < 0) begin
+      fail("no two lines of the run came out");
+    end else begin
+      packet = line_packet[longest_line];
+      $display("longest line period: %0d cycles, ending with the start of line %0d", longest, longest_line);
+      $display("line %0d: %s (%0d earlier lines inside at its last word), started %0d cycles after line %0d, left %0d cycles after its last word",
+               longest_line, packet_kind(packet_in_burst[packet]), lines_inside_at_last_word[packet], longest,
+               longest_line - 1, line_end_cycle[longest_line] - last_word_cycle[packet]);
+      $display("FIGURE late_fill_longest_period %0d", longest);
+      $display("FIGURE late_fill_start_gap %0d", longest);
+      $display("FIGURE late_fill_latency %0d", line_end_cycle[longest_line] - last_word_cycle[packet]);
+    end
   endtask
 
   // Run fullscale: noise lines followed by full-scale lines
@@ -1434,11 +1575,20 @@ module baq_rc_tb;
     wait (!reset_armed);
   endtask
 
-  // Assert the armed reset a set time into the next data phase
+  // Assert the armed reset a set time into the next data phase, or a set time into the clk_core cycle in
+  // which a twiddle write is at the pins of u_tw
   initial begin
     reset_armed = 0;
     forever begin
       wait (reset_armed && ahb_data_phase);
+      // The request toggles at the second hclk edge of the data phase, and u_tw has csb0 and web0 low in
+      // the cycle that begins at the fifth clk_core edge after it, at every phase of the two clocks
+      if (reset_at_twiddle_write) begin
+        repeat (2)
+          @(posedge hclk);
+        repeat (5)
+          @(posedge clk_core);
+      end
       #(reset_delay_ns);
       if (reset_core_domain)
         assert_core_reset();
@@ -1539,6 +1689,34 @@ module baq_rc_tb;
     pause_kind = PAUSE_NONE;
     send_stream(5, packet_count - 1);
     finish_traffic(12 * LINE_PERIOD);
+
+    // Reset between clock edges while u_tw writes a twiddle word. The forward engine's last twiddle read
+    // of a line is entry 0 (measured), and its address holds that entry while it is idle, so a port select
+    // cleared by the reset would move addr0 from entry 200 to 0 during the write.
+    enter_stopped();
+    word_index = 200;
+    old_word = table_value(0, 3, word_index);
+    reset_at_twiddle_write = 1;
+    access_with_reset(1, table_base(3) + 4 * word_index, ~old_word, 1, 4.1, error, lost);
+    reset_at_twiddle_write = 0;
+    if (lost || !error)
+      fail("a twiddle write in flight at rst_n did not end with ERROR");
+    $display("rst_n asserted 4.1 ns into the cycle of the write to twiddle entry %0d", word_index);
+    wait_cycles(30);
+    #(3.7);
+    rst_n = 1;
+    $display("rst_n released at cycle %0d", cycle);
+    ahb_access(0, LOADED_ADDR, 32'h0, 3'd2, 0, value, error, lost, waits);
+    if (lost)
+      fail("first access after the third rst_n release got no response");
+    else if (!error && value != 0)
+      fail($sformatf("LOADED reads 0x%08h in the first access after the third core reset", value));
+    $display("first access after the third rst_n release: %s", error ? "ERROR" : "OKAY");
+    wait_core_ready();
+    check_read(LOADED_ADDR, 32'h0, "after the third core reset");
+    enter_stopped();
+    check_tables(0, 3, word_index, ~old_word);
+    reg_write(table_base(3) + 4 * word_index, old_word);
   endtask
 
   // Run reset_ahb: hresetn alone in line traffic and in AHB accesses
@@ -2248,7 +2426,12 @@ module baq_rc_tb;
     sat_phase = 0;
     sat_lines_out = 0;
     sat_position = 0;
+    reset_at_twiddle_write = 0;
+    worst_latency[0] = -1;
+    worst_latency[1] = -1;
     for (int p = 0; p < MAX_PACKETS; p++) begin
+      packet_in_burst[p] = 0;
+      lines_inside_at_last_word[p] = 0;
       words_accepted[p] = 0;
       header_cycle[p] = 0;
       last_word_cycle[p] = 0;
@@ -2353,6 +2536,12 @@ module baq_rc_tb;
   initial begin
     wait (run_index == 11);
     run_stop();
+    run_over = 1;
+  end
+
+  initial begin
+    wait (run_index == 12);
+    run_late_fill();
     run_over = 1;
   end
 

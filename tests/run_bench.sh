@@ -4,6 +4,13 @@
 set -u
 cd "$(dirname "$0")/.."
 build=build/bench
+outside=""
+if [ "${1:-}" = "--outside" ]; then
+  # A run that design.json does not list, in a build of its own
+  outside=$2
+  build=build/bench_$outside
+  shift 2
+fi
 mkdir -p "$build"
 
 # Read the RTL, bench files and runs from design.json: every plusargs entry, or those named as arguments
@@ -13,6 +20,9 @@ mapfile -t runs < <(python3 -c 'import json, sys
 wanted = ["+test=" + name for name in sys.argv[1:]]
 entries = json.load(open("design.json"))["bench"]["plusargs"]
 print("\n".join(e for e in entries if not wanted or e.split()[0] in wanted))' "$@")
+if [ -n "$outside" ]; then
+  runs=("+test=$outside")
+fi
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 if [ ${#rtl[@]} -eq 0 ] || [ ${#runs[@]} -eq 0 ]; then
