@@ -60,6 +60,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   realtime             pin_step;
   reg [ADDR_WIDTH-1:0] addr0_held;
   reg [DATA_WIDTH-1:0] din0_held;
+  reg                  addr_moved;
+  reg                  data_moved;
 
   initial begin
     clk0_rise = -1.0;
@@ -80,17 +82,20 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   // A write is active in a time step when csb0 and web0 were both low at its start, so each is low now or
   // rose in that step; addr0 and din0 may then change only in a step with a rising edge of clk0. Events of
   // one step come in any order, so a change away from an edge is judged 1 ps later. Time 0 is left out,
-  // where the pins take their first values.
+  // where the pins take their first values, and so is a pin that held an unknown value, as in the four-state
+  // reset simulation before the first reset.
   always @(addr0 or din0) begin
     pin_step = $realtime;
     if (pin_step > 0.0 && pin_step != clk0_rise) begin
       #(0.001);
+      addr_moved = addr0 !== addr0_held && (^addr0_held) !== 1'bx;
+      data_moved = din0 !== din0_held && (^din0_held) !== 1'bx;
       if (pin_step != clk0_rise && (csb0 === 1'b0 || csb0_rise == pin_step)
-          && (web0 === 1'b0 || web0_rise == pin_step) && (addr0 !== addr0_held || din0 !== din0_held)) begin
-        if (addr0 !== addr0_held)
+          && (web0 === 1'b0 || web0_rise == pin_step) && (addr_moved || data_moved)) begin
+        if (addr_moved)
           $display("BENCH FAIL %m: addr0 changed from 0x%0h to 0x%0h at %0.3f ns, between clk0 edges, during a write",
                    addr0_held, addr0, pin_step);
-        if (din0 !== din0_held)
+        if (data_moved)
           $display("BENCH FAIL %m: din0 changed from 0x%08h to 0x%08h at %0.3f ns, between clk0 edges, during a write",
                    din0_held, din0, pin_step);
         $fatal(1, "port 0 pins of %m changed during a write");
