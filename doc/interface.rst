@@ -386,8 +386,9 @@ Resets
      - reset to 0 (``LOADED`` too)
      - unchanged
    * - tables (register files, SRAMs)
-     - contents kept, a write in flight too, which lands at its own address or not at all; ``LOADED`` is 0,
-       so lines are refused until software marks them again
+     - contents kept, a write in flight too, which lands at its own address or not at all (Release 1.7
+       can put a twiddle word in flight into another entry); ``LOADED`` is 0, so lines are refused until
+       software marks them again
      - contents kept
    * - hclk registers
      - unchanged
