@@ -434,7 +434,7 @@ The ECO of revision 2 from Release 1.7
 --------------------------------------
 
 Revision 2 was first built as a functional ECO on Release 1.7's routed database. Its function is now in the
-tree, and Release 1.8 is a new layout of it, so the ECO's patch (``eco/rev2.patch``), scripts and targets
+tree, and its layout is a new one (run S), so the ECO's patch (``eco/rev2.patch``), scripts and targets
 (``eco/eco.mk``, ``eco/layout.mk``) are no longer part of the build or of CI. They run at commit 8d841fb,
 where the Makefile includes them. Their results there:
 
