@@ -5,26 +5,27 @@ Integration guide of baq_rc
 receive polarization, each between the ingest DMA and the corner-turn memory controller. This guide tells
 you how to integrate them. The ports, registers and behaviour are specified in :doc:`interface`.
 
-This guide covers revision 2 of the block (Release 1.8, not yet released). ``make handoff`` writes its views
-to ``build/handoff`` from its final routed layout, ``bands_rev2``. Every layout figure in this guide was
-measured on one build of that layout, run R, unless it names revision 1. Run R was built in steps, not by
-one ``make signoff``. The layout ECO of ``eco/layout.mk`` ran with the scripts of commit 42cbdd7 on the
-final database of Release 1.7 (run N, commit e8bd577, ``runs/signoff.rst``), and the hand-off views and
-the sign-off followed. Its sign-off (``signoff run signoff/baq_rc_rev2.toml --record``) gave SIGNOFF PASS
-with 29 checks, and every one of the project's own checks passed on it (``make own-checks``), the
-clock-trunk report among them. Where this guide names run R, it names that layout. What the block leaves
-open is listed under `Known limits and open items`_.
+This guide covers revision 2 of the block's function with the fix of the twiddle-table port (see
+`Revisions`_), and its routed layout ``bands_final`` of run S. Run S was built in two steps in a fresh
+clone with an empty ``build/``. ``make layout`` ran at commit b3bfdbe, and ``make signoff-layout`` then ran
+in the same build at commit 63c0b1f. Between the two, only the bench with its cases and models, the list
+of pending misses and the documents changed, so the RTL, constraints and flow are those of b3bfdbe. Its
+sign-off (``signoff run signoff/baq_rc.toml --record``) fails, so run S is not signed off. Sign-off's
+``clocks`` check fails on the clock-pin transition, and its timing reports show setup at ss_100C_1v60
+0.109 ns short and two pins over the slew limit (see `Known limits and open items`_). The full verdict,
+with the checks that ran last (DRC among them), was not read for this guide. Release 1.8 is declared once
+one ``make signoff`` at one commit passes. Every layout figure in this guide was measured on run S unless
+it names another run. What the block leaves open is listed under `Known limits and open items`_.
 
 Revisions
 ---------
 
-Two revisions of ``baq_rc`` exist, and the chip can carry either. Revision 1 is Release 1.7, whose routed
-layout ``bands_final`` was built and signed off in run N. Revision 2 is a functional ECO on that routed
-database. It replaces the logic that feeds the 16 flip-flops of ``DROP_COUNT`` and two bits of the AHB
-read data, places the new cells in free sites beside it, and routes the changed nets again. Every other
-cell stays where it was, and the ports, pins, outline and clock tree are kept. No port and no flip-flop is
-added. In run R the ECO added 171 cells and 15 antenna diodes and removed 65 cells, and it moved and
-resized none (``eco_cells.txt`` of run R).
+Two revisions of the function of ``baq_rc`` exist, and the chip can carry either. Revision 1 is Release
+1.7, whose routed layout ``bands_final`` was built and signed off in run N (commit e8bd577,
+``runs/signoff.rst``). The layout of run S carries revision 2 with one fix. Port 0 of the twiddle macro
+``u_tw`` is selected by ``table_port``, a copy of ``stopped`` without reset, so a core reset during a
+twiddle-table write can no longer write the word into another entry (:doc:`design_review`, T1). The fix adds
+one flip-flop, ``u_tables.table_port``.
 
 Software sees the change in two registers, which :doc:`interface` gives for both revisions. Read ``ID`` to
 tell which revision an instance is.
@@ -43,49 +44,29 @@ tell which revision an instance is.
      - wraps from 0xFFFF to 0
      - holds 0xFFFF until the next core reset
 
-The chip sees no change at the pins or in the abstract, so a floorplan made with revision 1's LEF takes
-revision 2 as it is. The timing views differ, so time each instance with the views of its own revision.
-The table compares the views of run R with those of run N.
+The chip sees a different outline. The floorplan sizes the outline from the synthesized cell area, and run
+S's is 3,164.80 x 2,268.48 um, one met2 pitch (0.46 um) narrower than Release 1.7's 3,165.26 x 2,268.48 um.
+Its east edge, with the pins on it, the west edge of the keep-out and the east ends of the met5 straps lie
+0.46 um further west, and so do 64 of the 127 pins on the south edge (the first bits of ``scan_in``,
+``haddr`` and ``scan_out``, ``hclk``, ``hresetn``, ``clk_core`` and ``irq`` among them). The pins of the
+west edge and the heights of the east-edge pins are unchanged. The pin table below and
+``runs/handoff/lef.rst`` were written from run S's abstract, and differ from Release 1.7's in these places.
+A floorplan made with Release 1.7's LEF therefore does not take run S's layout as it is. Place each
+instance with the LEF of its own layout, and time it with its own layout's views, since the timing views
+differ too.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
+``make handoff`` writes the views of run S's design to ``build/handoff`` from ``bands_final``. It needs the
+routed layout in ``build/``, which ``make layout`` builds, and ``make signoff`` builds the layout, writes
+the views and signs it off. Release 1.7's views come from ``make handoff`` at commit e8bd577.
 
-   * - view
-     - revision 2 against revision 1
-   * - ``baq_rc.lef``
-     - the same line for line, except the comment that names the layout (compared with ``diff``)
-   * - ``baq_rc.gds``
-     - differs in the cells and wires of the ECO. Inside the keep-out each layer holds the same number of
-       shapes (counted with KLayout, see `Keep-out`_)
-   * - ``baq_rc.v`` and the SPEF files
-     - differ in the cells and nets of the ECO
-   * - Liberty views
-     - the same pins and the same 532 arcs at each corner, with other values. At ss_100C_1v60 the arcs
-       that moved by more than 10 ps are those of the AHB-Lite ports (``haddr``, ``hsize``, ``htrans[1]``,
-       ``hsel``, ``hready``, ``hwrite`` and nine bits of ``hwdata`` in, ``hreadyout`` and ``hresp`` out)
-       and one of ``scan_in[10]``. The largest is the setup time of ``hwdata[0]`` for a rising input,
-       1.798 ns against 1.407 ns in revision 1 (0.174 ns longer at tt_025C_1v80, 0.111 ns at
-       ff_n40C_1v95). That of ``hwdata[1]`` is up to 0.299 ns longer (falling input), and those of
-       ``haddr`` are up to 0.153 ns shorter
-   * - ``baq_rc_func.sdc``, ``baq_rc_shift.sdc``
-     - the same line for line, except the comment that names the layout and the two reference pins of
-       the port delays. ``clk_core`` ports count from ``u_recon.block_factor[6][15]$_DFFE_PP_/CLK``
-       (revision 1: ``u_recon.block_factor[2][12]$_DFFE_PP_/CLK``), and ``hclk`` ports from
-       ``u_bridge.request_toggle$_DFFE_PN0P_/CLK`` (revision 1: ``u_ahb.h_write$_DFFE_PP_/CLK``)
-
-The views are written for the revision that ``REVISION`` names, 2 unless you set it:
-
-- ``make handoff`` writes revision 2's views to ``build/handoff`` from ``bands_rev2``.
-- ``make handoff REVISION=1`` writes revision 1's views to ``build/handoff_rev1`` from ``bands_final``.
-
-Both need their routed layout in ``build/``. ``make signoff`` builds revision 1 and then the ECO, and
-writes the views and runs the sign-off of each.
+On a chip with Release 1.7, a core reset asserted during a twiddle-table write can write that word into
+another twiddle entry. After such a reset, reload the whole twiddle table before you set ``LOADED``
+(:doc:`design_review`, T1).
 
 Placing the instances
 ---------------------
 
-Each instance is the macro ``baq_rc`` of ``baq_rc.lef`` (``CLASS BLOCK``, 3,165.26 x 2,268.48 um). Place it
+Each instance is the macro ``baq_rc`` of ``baq_rc.lef`` (``CLASS BLOCK``, 3,164.80 x 2,268.48 um). Place it
 so that its west edge faces the ingest DMA and its east edge the corner-turn controller, which leaves two
 orientations:
 
@@ -98,7 +79,7 @@ channel, which then carries the AHB fabric, both clocks, the resets and the scan
 Do not rotate the block by 90 degrees or mirror it about the y axis, since the packet input would then no
 longer face the DMA.
 
-The outline is a whole number of met2 pitches wide (6,881 x 0.46 um) and met3 pitches tall
+The outline is a whole number of met2 pitches wide (6,880 x 0.46 um) and met3 pitches tall
 (3,336 x 0.68 um), and the pins sit on the kit's met2 and met3 tracks. With the instance origin on a
 multiple of 0.46 um in x and 0.68 um in y, every pin lands on a chip track in both orientations.
 
@@ -113,23 +94,24 @@ Outline
      - value
      - layout
    * - die (the macro's ``SIZE``)
-     - 3,165.26 x 2,268.48 um, 7.180 mm2
-     - fixed by the floorplan
+     - 3,164.80 x 2,268.48 um, 7.179 mm2
+     - the floorplan of run S, sized from the synthesized cell area
    * - core
-     - 3,145.02 x 2,246.72 um at (10.12, 10.88) um
-     - fixed by the floorplan
+     - 3,144.56 x 2,246.72 um at (10.12, 10.88) um
+     - the floorplan of run S
    * - SRAM macros
      - 10 (nine 512 x 32, one 256 x 32), 2.752 mm2
      - fixed by the floorplan
    * - placed standard cells
-     - 66,604 placed cells (515,866 um2 of cell area); 3,784 diodes
-     - ``bands_rev2``, run R
+     - 69,488 besides fill and taps, 5,266 of them antenna diodes (535,909 um2 of cell area with the
+       diodes, counted on ``6_final.odb``)
+     - ``bands_final``, run S
    * - tap cells
      - 51,665
-     - ``bands_rev2``, run R
+     - ``bands_final``, run S
    * - utilization of the core
-     - 47.2% (macros, logic, taps and diodes)
-     - ``bands_rev2``, run R
+     - 47.4% (macros, logic, taps and diodes)
+     - ``bands_final``, run S
 
 The abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole outline, except below met4 in the
 keep-out. Route the chip's signals around it. Signals inside the block use met1 to met4, and met5 carries
@@ -149,7 +131,7 @@ abstract (``python3 scripts/pin_table.py build/handoff/baq_rc.lef``). The exact 
 
 .. pin table begin: generated by scripts/pin_table.py
 
-Pins of the abstract of ``bands_rev2``, as ``scripts/pin_table.py`` wrote them.
+Pins of the abstract of ``bands_final``, as ``scripts/pin_table.py`` wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +191,7 @@ Pins of the abstract of ``bands_rev2``, as ``scripts/pin_table.py`` wrote them.
      - input
      - south
      - met2
-     - 1,265.23 (bit 0) to 1,340.67 (bit 15)
+     - 1,264.77 (bit 0) to 1,340.67 (bit 15)
    * - ``test_mode``
      - input
      - south
@@ -229,7 +211,7 @@ Pins of the abstract of ``bands_rev2``, as ``scripts/pin_table.py`` wrote them.
      - input
      - south
      - met2
-     - 1,360.91 (bit 0) to 1,426.23 (bit 13)
+     - 1,360.45 (bit 0) to 1,426.23 (bit 13)
    * - ``htrans[1:0]``
      - input
      - south
@@ -254,22 +236,22 @@ Pins of the abstract of ``bands_rev2``, as ``scripts/pin_table.py`` wrote them.
      - input
      - south
      - met2
-     - 1,466.71 (bit 0) to 1,623.11 (bit 31)
+     - 1,466.71 (bit 0) to 1,622.65 (bit 31)
    * - ``hclk``
      - input
      - south
      - met2
-     - 1,628.17
+     - 1,627.71
    * - ``hresetn``
      - input
      - south
      - met2
-     - 1,633.23
+     - 1,632.77
    * - ``clk_core``
      - input
      - south
      - met2
-     - 1,638.29
+     - 1,637.83
    * - ``rst_n``
      - input
      - south
@@ -289,17 +271,17 @@ Pins of the abstract of ``bands_rev2``, as ``scripts/pin_table.py`` wrote them.
      - output
      - south
      - met2
-     - 1,658.07 (bit 0) to 1,814.47 (bit 31)
+     - 1,658.07 (bit 0) to 1,814.01 (bit 31)
    * - ``irq``
      - output
      - south
      - met2
-     - 1,819.53
+     - 1,819.07
    * - ``scan_out[15:0]``
      - output
      - south
      - met2
-     - 1,824.59 (bit 0) to 1,900.03 (bit 15)
+     - 1,824.13 (bit 0) to 1,900.03 (bit 15)
    * - ``VSS``
      - ground
      - top face
@@ -327,27 +309,27 @@ edge:
    * - orientation
      - keep-out in the instance's coordinates (um)
    * - ``R0``
-     - (2,526.136, 1,695.920) to (3,165.260, 2,268.480)
+     - (2,525.768, 1,695.920) to (3,164.800, 2,268.480)
    * - ``MX``
-     - (2,526.136, 0.000) to (3,165.260, 572.560)
+     - (2,525.768, 0.000) to (3,164.800, 572.560)
 
-The x edge at 2,526.136 um is off the 0.005 um manufacturing grid, as the floorplan computes it. Keep the
-monitor's shapes at x = 2,526.140 um or more.
+The x edge at 2,525.768 um is off the 0.005 um manufacturing grid, as the floorplan computes it. Keep the
+monitor's shapes at x = 2,525.770 um or more.
 
 Below met4 the block draws nothing in the keep-out: no cells, rows, wells, li1, met1, met2, met3 or vias up
 to via3. The floorplan removes the rows there before the tap cells and the grid go in, and blocks li1 to met3
 for routing. ``scripts/check_floorplan.tcl`` checks the routed database for instances, rows and shapes below
 met4 inside the corner, and ``flow/block_views.tcl`` stops without writing the abstract if it finds any.
-Everything below met4 there is yours, for the monitor and its wiring. In the GDS of run R, every shape
+Everything below met4 there is yours, for the monitor and its wiring. In the GDS of run S, every shape
 that touches the keep-out lies on met4 (506 shapes on 71/20), via4 (483 on 71/44) or met5 (525 on 72/20
 and 42 pin shapes on 72/16), except the outline (235/4) and one box on layer 14/0, which the platform's
 layer table does not name. That box covers exactly the keep-out: it is the keep-out's placement blockage
-as the flow streams it. The GDS of revision 1 (run N) gives the same count on every layer, by the same
-KLayout count over every shape of the hierarchy that touches the keep-out.
+as the flow streams it. These counts are KLayout's, over every shape of the hierarchy that touches the
+keep-out.
 
 Above met4 the block's supply grid crosses the keep-out, and the abstract shows it as obstructions taken
 from the layout: 23 met4 straps (1.6 um wide, running north-south, 27.14 um apart), 42 met5 straps (1.6 um
-wide, running east-west, 13.6 um apart) and the 483 via4 cuts that join them (abstract of run R, as
+wide, running east-west, 13.6 um apart) and the 483 via4 cuts that join them (abstract of run S, as
 ``scripts/check_lef.py`` counts them), and nothing below met4. The chip may use met4 and met5 between these
 straps. The straps carry the block's ``VDD`` and ``VSS``. Whether the monitor may take its supply from them
 is the chip's decision, and the block's drop figures below do not include such a load.
@@ -357,8 +339,8 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 1.8 V nominal. Its pins are the met5 straps of its grid,
-82 of ``VDD`` and 83 of ``VSS`` (abstract of run R), 1.6 um wide, running east-west from
-x = 10.12 to 3,155.14 um. The straps of each net are 27.2 um apart, and each ``VDD`` strap is 13.6 um from
+82 of ``VDD`` and 83 of ``VSS`` (abstract of run S), 1.6 um wide, running east-west from
+x = 10.12 to 3,154.68 um. The straps of each net are 27.2 um apart, and each ``VDD`` strap is 13.6 um from
 the next ``VSS`` strap. Inside, met4 straps every 54.28 um join them to the met1 rails of the cells and to
 the supply rings of the SRAMs. Connect every strap on met5. met5 is the kit's top layer, so the chip cannot
 cross the block with supply and can only reach the straps from the west and east edges, or from above
@@ -367,7 +349,7 @@ where the chip has a layer there.
 The specification's limit on static IR drop is 3% of the supply on each rail, and in the chip the drops of
 the chip's grid and of the block's grid add. Sign-off measures the block's drop at the typical corner with
 the workload's activity, from its met5 pins as if each strap were fed along its whole length. The block
-uses the share in the table below (whole sign-off run of run R), and the rest of the 3% is the chip's.
+uses the share in the table below (sign-off of run S), and the rest of the 3% is the chip's.
 
 .. list-table::
    :header-rows: 1
@@ -387,14 +369,13 @@ If the chip feeds the straps only at their west and east ends, the drop along ea
 outside what the block measures, so count it in the chip's share. You can measure it at the chip level by
 giving sign-off the chip's real feed points (``power.sources``).
 
-Sign-off gives the block 135.9 mW at the typical corner in its workload (run R of ``bands_rev2``). By the
-cells of sign-off's per-instance report, the clock network (clock buffers, inverters and gates) takes
-16.0 mW, the registers 18.3 mW and the combinational logic 19.6 mW; the ten SRAMs take the remaining
-82.1 mW. Leakage is 0.17 mW of the total. For IR analysis the specification assumes 4 mW for each
-512 x 32 SRAM and 3 mW for the 256 x 32 SRAM. The SRAMs' power is only what their Liberty views and that
-assumption state, and the activity comes from a simulation without cell delays, so glitch power is left
-out. The power and the IR drop are therefore estimates. On revision 1 (run N) sign-off gave the same drops
-and the same power figures to the digits shown.
+Sign-off's per-instance power report of run S, at the typical corner in its workload, sums to 97.9 mW. By its
+cells, the clock network (clock buffers, inverters and gates) takes 15.4 mW, the registers 18.3 mW, the
+combinational logic 21.1 mW and the ten SRAMs 43.1 mW by their Liberty views. Leakage is 0.17 mW. Sign-off's
+total power figure, which counts the SRAMs' assumed power too, was not read for this guide. For IR analysis
+the specification assumes 4 mW for each 512 x 32 SRAM and 3 mW for the 256 x 32 SRAM. The SRAMs' power is only
+what their Liberty views and that assumption state, and the activity comes from a simulation without cell
+delays, so glitch power is left out. The power and the IR drop are therefore estimates.
 
 Clocks
 ------
@@ -428,44 +409,40 @@ over all sinks, SRAM clock pins included.
 
    * - clock
      - corner
-     - mean arrival at the registers (ns), run R
+     - mean of the late arrivals at the registers (ns), run S
      - earliest to latest sink, late (ns)
    * - ``clk_core``
      - ss_100C_1v60
-     - 3.107
-     - 3.186 to 3.621
+     - 3.187
+     - 2.943 to 3.403
    * - ``clk_core``
      - tt_025C_1v80
-     - 1.712
-     - 1.709 to 1.916
+     - 1.706
+     - 1.601 to 1.817
    * - ``clk_core``
      - ff_n40C_1v95
-     - 1.175
-     - 1.180 to 1.312
+     - 1.171
+     - 1.109 to 1.244
    * - ``hclk``
      - ss_100C_1v60
-     - 0.867
-     - 0.898 to 0.958
+     - 0.968
+     - 0.956 to 0.978
    * - ``hclk``
      - tt_025C_1v80
-     - 0.485
-     - 0.487 to 0.524
+     - 0.523
+     - 0.516 to 0.530
    * - ``hclk``
      - ff_n40C_1v95
-     - 0.336
-     - 0.336 to 0.363
+     - 0.362
+     - 0.357 to 0.367
 
-The mean arrival is sign-off's on run R of ``bands_rev2`` (its port-register items), midway between the early
-and the late arrival with the long-life derates. It is at most 2 ps later than in revision 1 (run N: 3.106,
-1.712 and 1.175 ns on ``clk_core``, 0.865, 0.484 and 0.335 ns on ``hclk``). The spread is from the reports of
-``make handoff`` (``clock_tree_CORNER.txt``) of run R, which take the late arrival only, so its figures lie
-above the mean. Those of ``clk_core`` are the same as in revision 1 (run N), and the earliest ``hclk`` sink is
-1 to 2 ps later. The ECO routed two ``hclk`` clock nets again, ``clknet_4_3_0_hclk`` and
-``clknet_4_15_0_hclk`` (``compare_start.txt`` of run R).
+Both columns are from the reports of ``make handoff`` (``clock_tree_CORNER.txt``) of run S, which take the
+late arrival with the long-life derates at every sink. Sign-off's mean arrival, midway between the early and
+the late arrival (its port-register items), was not read on run S for this guide.
 
 The project's clock tree check (``scripts/check_clock_tree.tcl``, with the flow's extraction), which takes
-the arrivals without derates at every sink, SRAM clock pins included (4,719 pins of ``clk_core``, 140 of
-``hclk``), measured on run R of ``bands_rev2``:
+the arrivals without derates at every sink, SRAM clock pins included (4,720 pins of ``clk_core``, 140 of
+``hclk``), measured on run S:
 
 .. list-table::
    :header-rows: 1
@@ -477,33 +454,33 @@ the arrivals without derates at every sink, SRAM clock pins included (4,719 pins
      - skew (ns)
    * - ``clk_core``
      - ss_100C_1v60
-     - 2.689 to 3.103
-     - 0.413
+     - 2.479 to 2.893
+     - 0.414
    * - ``clk_core``
      - ff_n40C_1v95
-     - 1.133 to 1.263
-     - 0.130
+     - 1.070 to 1.212
+     - 0.142
    * - ``hclk``
      - ss_100C_1v60
-     - 0.786 to 0.839
-     - 0.054
+     - 0.834 to 0.852
+     - 0.018
    * - ``hclk``
      - ff_n40C_1v95
-     - 0.323 to 0.351
-     - 0.028
+     - 0.343 to 0.353
+     - 0.011
 
 All four are within the specification's 3.5 ns of insertion delay and 0.6 ns of skew, and the check passes.
-On revision 1 (run N) the same check gave the same figures but for ``hclk`` at ss_100C_1v60, 0.784 to
-0.839 ns with a skew of 0.055 ns. Sign-off's clock checks pass (16 of 16 items, run R). No register at a
-port differs from the mean arrival by more than 0.220 ns on ``clk_core`` and 0.034 ns on ``hclk``
-(sign-off, run R, ss; limits 0.5 and 0.6 ns in the functional mode), as in revision 1.
+Sign-off's clock checks pass 14 of 16 items on run S and fail on the clock-pin transition (see below).
+Sign-off allows the registers at the ports to differ from the mean arrival by at most 0.5 ns on ``clk_core``
+and 0.6 ns on ``hclk`` in the functional mode. Their largest difference on run S was not read for this guide.
 
 The specification limits the transition on every clock net to 0.40 ns at every corner, the block's own
 clock port nets included, so drive each clock port with an edge no slower than that. The block's
 constraints assume a ``sky130_fd_sc_hd__buf_4`` at each clock port, as at every other input. The Liberty
 views are written without these drivers, so that the chip's own drivers count in their place. Sign-off's
-clock-pin transition at the typical corner is 132.2 ps on run R of ``bands_rev2``, against its limit of
-150 ps.
+clock-pin transition at the typical corner is 151.94 ps on run S, at ``u_inv.sat$_DFF_PN0_/CLK``, against
+its limit of 150 ps, and 15 of the 4,840 register clock pins are over the limit in both modes. This is one
+of the checks that fail run S's sign-off.
 
 Resets
 ------
@@ -531,9 +508,9 @@ Port budgets
 The port budgets are the specification's. Each input delay is the time the chip takes after the clock edge
 to present the input at the block's pin, and each output delay the time it needs after the block's pin up to
 its own register. Both count from the mean clock arrival at the block's registers (see `Clocks`_), and the
-block is to meet its setup and hold with the rest of the period. On run R of ``bands_rev2``, ``in_ready``
-meets its output budget at ss_100C_1v60 with 1.37 ns of setup slack, the worst of all outputs there, and
-2.10 ns of hold slack (sign-off's timing of the functional mode). Every input is assumed driven by a
+block is to meet its setup and hold with the rest of the period. On run S, ``in_ready`` meets its output
+budget at ss_100C_1v60 with 2.00 ns of setup slack, the worst of all outputs there, and
+1.67 ns of hold slack (sign-off's timing of the functional mode). Every input is assumed driven by a
 ``sky130_fd_sc_hd__buf_4`` and every output loaded with 20 fF, as in ``constraints/baq_rc_func.sdc``.
 
 .. list-table::
@@ -589,15 +566,15 @@ Each chain stays within one clock domain, so no chain needs a lockup latch.
      - flops
    * - 0 to 14 (``scan_in[14:0]``, ``scan_out[14:0]``)
      - ``clk_core``
-     - 314 in chains 3, 7, 11 and 14, 313 in each of the others
+     - 314 in chains 2, 5, 8, 11 and 14, 313 in each of the others
    * - 15 (``scan_in[15]``, ``scan_out[15]``)
      - ``hclk``
      - 140
 
 The specification allows at most 600 flops a chain. The lengths are those of the stitching report of the
-``bands`` placement (``scan_chains.txt`` of its reports), 4,839 flops in all, which the ECO of revision 2
-kept. The scan flush of run R traced the same lengths on the final database of ``bands_rev2`` and passed.
-``scripts/scan_flush.py`` shifts a pattern through every chain of a netlist in simulation.
+``bands`` placement of run S (``scan_chains.txt`` of its reports), 4,840 flops in all. The scan flush
+(``scripts/scan_flush.py``), which shifts a pattern through every chain of a netlist in simulation, traced
+the same lengths on the final database of run S and passed.
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 25 MHz (40 ns). ``test_mode``
 bypasses the reset synchronizer, forces the clock gates of both transform engines on through their test
@@ -677,8 +654,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes these files to ``build/handoff``. It reads each corner in sessions of its own,
-because with several corners in one session the fast view would get the slow corner's delays. The sizes are
-those of the views of run R of ``bands_rev2`` (revision 2).
+because with several corners in one session the fast view would get the slow corner's delays. The sizes of
+the views of run S were not measured for this guide.
 
 .. list-table::
    :header-rows: 1
@@ -689,40 +666,40 @@ those of the views of run R of ``bands_rev2`` (revision 2).
      - content
      - rests on
    * - ``baq_rc.gds``
-     - 125.2 MB
+     - not measured
      - the layout, with the SRAMs' layouts merged in
      - the routed database and the kit's SRAM GDS
    * - ``baq_rc.lef``
-     - 65.1 kB
+     - not measured
      - abstract: outline, pins, obstructions with the keep-out cut out below met4
      - the routed database, by ``flow/block_views.tcl``, checked by ``scripts/check_lef.py``
    * - ``baq_rc.v``
-     - 7.6 MB
+     - not measured
      - netlist of the routed layout with its antenna diodes, without taps, decaps, fill and supply pins
      - the routed database, by ``flow/block_views.tcl``
    * - ``baq_rc_ss_100C_1v60.lib``, ``baq_rc_tt_025C_1v80.lib``, ``baq_rc_ff_n40C_1v95.lib``
-     - 169.1 kB each
+     - not measured
      - timing model of the functional mode at each corner, with that corner's long-life derates in its
        delays
      - the netlist, that corner's SPEF, the long-life cell views, and the SRAM views scaled from the typical
        one; the derates as annotated delays. Every figure that an SRAM path sets is an estimate, and each
        file says so in its header
    * - ``baq_rc_ss_100C_1v60.spef``, ``baq_rc_tt_025C_1v80.spef``, ``baq_rc_ff_n40C_1v95.spef``
-     - 76.5, 75.7 and 74.9 MB
+     - not measured
      - parasitics of every net
      - OpenRCX with the kit's rules, maximum RC at ss, nominal at tt, minimum at ff
    * - ``baq_rc_func.sdc``, ``baq_rc_shift.sdc``
-     - 93.2 and 93.3 kB
+     - not measured
      - the constraints of each mode as read on the layout
      - ``constraints/``, written at ss_100C_1v60. The port delays name the register clock pin nearest the
        mean clock arrival there, and the long-life derates are written out in full.
        ``scripts/check_sdc.py`` fails on a file that sources another or names an installed tool's path
 
-The SDC files stand alone: they source no file and name no path. Read alone in OpenSTA with ``baq_rc.v``,
-that corner's SPEF and the long-life views, one corner a session, the views of run R came within 11 ps of
+The SDC files stand alone: they source no file and name no path. Read alone in OpenSTA with ``baq_rc.v``, that
+corner's SPEF and the long-life views, one corner a session, the views of Release 1.7 came within 11 ps of
 sign-off's worst setup and hold slack at every corner in both modes (``make time-handoff-views``,
-``runs/handoff/views.rst``). To time an instance with them, prefix the pin and cell names with the
-instance's path, and set ``SIGNOFF_CORNER`` as for the chip.
+``runs/handoff/views.rst``). The views of run S were not timed this way. To time an instance with them, prefix
+the pin and cell names with the instance's path, and set ``SIGNOFF_CORNER`` as for the chip.
 
 The figures that rest on the scaled SRAM views are estimates: the SRAM paths in every Liberty view, the
 setup and hold slack of the SRAM read and write paths, and the clock arrival at the SRAM clock pins.
@@ -730,9 +707,8 @@ setup and hold slack of the SRAM read and write paths, and the clock arrival at 
 Known limits and open items
 ---------------------------
 
-The whole sign-off run of run R of ``bands_rev2`` (revision 2) timed each mode at each corner alone, with
-extracted parasitics, the long-life views and derates and propagated clocks. Its worst slack, in ns (hold
-includes removal):
+The sign-off of run S timed each mode at each corner alone, with extracted parasitics, the long-life views
+and derates and propagated clocks. Its worst slack, in ns (hold includes removal):
 
 .. list-table::
    :header-rows: 1
@@ -744,43 +720,49 @@ includes removal):
      - setup, ``shift``
      - hold, ``shift``
    * - ss_100C_1v60
-     - +0.078
-     - +0.366
-     - +17.659
-     - +0.366
+     - -0.109
+     - +0.338
+     - +17.593
+     - +0.338
    * - tt_025C_1v80
-     - +2.785
-     - +0.201
-     - +18.693
-     - +0.201
+     - +2.961
+     - +0.199
+     - +18.653
+     - +0.205
    * - ff_n40C_1v95
-     - +3.850
-     - +0.094
-     - +19.049
-     - +0.094
+     - +3.911
+     - +0.096
+     - +19.026
+     - +0.096
 
-- Sign-off passes on run R's layout (SIGNOFF PASS, 29 checks), with every pin within its slew, capacitance and
-  fanout limits at every corner (worst slew at ss 0.7494 ns against 0.75 ns); setup and hold, with removal,
-  pass in both modes at every corner, and ``in_ready`` meets its output budget. Its [frozen] check finds no
-  change to the ports, pins, pin order, outline, placement and clock tree of revision 1 other than the 65
-  cells that the ECO removed, which its configuration lists. Setup at ss holds with +0.078 ns (+0.077 ns on
-  revision 1), so little margin is left at ss for a change of the layout. DRC and LVS take the SRAMs as black
-  boxes, and DRC density was not checked.
-- Run R was built in steps from run N's final database, not by one ``make signoff`` from a clean checkout,
-  and revision 2 is not released.
-- The clock trunks keep to their rule. The project's trunk report (``scripts/report_clock_trunks.tcl``)
-  on run R of ``bands_rev2`` counts 405 trunk nets with 4,015 trunk segments, all on met3 and met4 at
-  0.60 um in the ``clock_trunk`` rule, 426 pin-access segments and 3,683 vias, none unrouted, and 0
-  exceptions, the same as on revision 1 (``runs/route/clock_trunks.rst``).
+- Sign-off fails on run S. Its ``clocks`` check fails at tt_025C_1v80 in both modes, with 15 of the
+  4,840 register clock pins over the 150 ps clock-pin transition (151.94 ps at
+  ``u_inv.sat$_DFF_PN0_/CLK``). Its timing at ss_100C_1v60 in the functional mode has 13 endpoints with
+  negative setup slack, the worst ``u_recon.tab_rdata[3]`` at -0.109 ns from
+  ``u_recon.factor_block[1]``, and two pins over the 0.75 ns slew limit (0.788 ns at
+  ``place26506/A`` and ``_63695_/Y``). Hold with removal passes in both modes at every corner, and
+  ``in_ready`` meets its output budget. LVS passes (11 of 11 items) with the SRAMs as black boxes. The
+  verdicts of the slack, electrical and DRC checks were not read for this guide.
+- Run S was built in two steps, ``make layout`` at commit b3bfdbe and ``make signoff-layout`` at commit
+  63c0b1f, not by one ``make signoff`` at one commit. Release 1.8 is declared once one ``make signoff`` at
+  one commit passes.
+- The clock trunks break their rule in three places. The project's trunk report
+  (``scripts/report_clock_trunks.tcl``) on run S counts 250 trunk nets with 3,999 trunk segments, 338
+  pin-access segments and 3,294 vias, none unrouted, and 3 exceptions, three met1 segments of the trunk net
+  ``net33357`` near (1,548.3, 586.0) um, so the report fails. The rule puts every trunk segment on met3 or
+  met4 at double width and spacing (the ``clock_trunk`` rule).
 - The SRAMs have only a typical view in the kit, so their timing at ss and ff is scaled from it (see
   `Long-life grade`_).
 - The Liberty views cover the functional mode only. Time scan shift with the netlist, the SPEF and
   ``baq_rc_shift.sdc``.
-- The SDC's reference pins were chosen at ss_100C_1v60. Sign-off chooses them at each corner. On
-  revision 2 (run R), ``baq_rc_func.sdc`` read alone in OpenSTA with ``baq_rc.v``, each corner's SPEF and
-  the long-life views gave worst setup and hold slacks of +0.083 and +0.364 ns at ss_100C_1v60, +2.776 and
-  +0.201 ns at tt_025C_1v80, and +3.840 and +0.094 ns at ff_n40C_1v95, within 11 ps of sign-off's (+0.078
-  and +0.366, +2.785 and +0.201, +3.850 and +0.094 ns; setup at ss_100C_1v60 reads 5 ps above
-  sign-off's).
+- The SDC's reference pins were chosen at ss_100C_1v60. Sign-off chooses them at each corner. How close
+  run S's SDC files, read alone, come to sign-off's slacks was not measured (``make
+  time-handoff-views``).
+- One line period can run longer than 6,000 cycles. When a lone packet's fill starts just before the
+  engines finish, the rotation waits for that fill, and a line of a burst that waits in that period starts
+  up to about 6,260 cycles after the line before it (:doc:`interface`, *Output*). ``make bench-late-fill``
+  shows it with a period of 6,209 cycles and a line that leaves 27,111 cycles after its last word, against
+  the rule's 6,000 and 24,000. It is a listed miss (``signoff/pending``), and the design is not changed
+  for it.
 - The drop along the met5 straps, when the chip feeds them at their ends only, is not measured (see
   `Power`_).

@@ -691,3 +691,14 @@ since been removed from the tree is named with the commit that holds it as it ra
      - 515,866
      - ``eco/rev2.rst``: SIGNOFF PASS (29 checks) on ``signoff/baq_rc_rev2.toml``, every own check passes;
        171 cells added, 0 moved, 409 nets rerouted; revision 2
+   * - ``bands_final``, run S: revision 2 with the ``table_port`` select, ``make layout`` at b3bfdbe from an
+       empty ``build/`` of a fresh clone, ``make signoff-layout`` at 63c0b1f in the same build
+     - final, sign-off
+     - -0.109 (sign-off, ss)
+     - -0.581
+     - +0.096 (sign-off, ff)
+     - -
+     - 0 router markers; sign-off routing 6 of 6, LVS 11 of 11; DRC not read
+     - -
+     - ``signoff.rst``: SIGNOFF FAIL on ``slack``, ``electrical`` and ``clocks``; clock-trunk report 3
+       exceptions; flow's own slack +0.09 after five ECO rounds

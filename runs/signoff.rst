@@ -55,6 +55,8 @@ Five runs of the same flow, each in a fresh clone with an empty ``build/`` (a li
 - **N**, ``make signoff`` at commit e8bd577 in one command on the replaced machine, started 19:05 UTC the
   next day: the release run of Release 1.7 (`Run N: one command at e8bd577`_ below). The flow of e8bd577
   is that of 3d88b80; the commits between them change run records and documents only.
+- **S**, ``make layout`` at commit b3bfdbe and ``make signoff-layout`` at 63c0b1f in the same build (`Run S:
+  revision 2 with the twiddle port select, in two steps`_ below).
 
 ``runs/signoff.csv`` holds the recorded figures of run N; runs C, D, E and F recorded the same figures as
 each other. The reports themselves are in ``build/signoff/baq_rc`` and are not committed; what follows is
@@ -97,6 +99,40 @@ had been given patches had no wire, and taking the patches off failed on it. Wit
 route of the loop read held trunk wires that had been written again (patches on, then off) since the
 router's previous call; run I's loop, which did not write them again between calls, went through. Sign-off
 was not reached.
+
+Run S: revision 2 with the twiddle port select, in two steps
+-----------------------------------------------------------
+
+``make layout`` at commit b3bfdbe, in a fresh clone with an empty ``build/``, from 16:58:22 to 21:45:58 UTC
+(4 h 48 min), beside the CI runs and the bench and sign-off runs of other work. Then ``git pull`` to
+commit 63c0b1f, which changes only the bench, its models and cases, the pending list and documents, and
+``make signoff-layout`` in the same build from 21:46 UTC. The flow's five ECO rounds split 107, 5, 1, 0 and
+1 nets; each round began at -0.46, -0.16, -0.06, -0.04 and -0.23 ns of setup at ss in the flow's extraction
+and ended at +0.04 to +0.08 ns; no round changed a trunk net. The flow's final report gives +0.09 ns.
+
+Sign-off read the routed layout lower than the flow did::
+
+    FAIL  electrical   17 of 19 items passed, 525 s
+            fail slew/func/ss_100C_1v60: 2 pins over; worst place26506/A 0.7883 ns (at most 0.75), _63695_/Y 0.7882 ns (at most 0.75)
+    FAIL  slack        47 of 48 items passed, 528 s
+            fail setup/func/ss_100C_1v60: -0.10868 ns (at least 0), u_recon.factor_block[1]$_SDFFE_PP0P_/Q to u_recon.tab_rdata[3]$_DFF_P_/D; 13 of 12932 endpoints miss, by 0.581 ns in all
+    FAIL  clocks       14 of 16 items passed, 816 s
+            fail slew/func/tt_025C_1v80: 151.94 ps (at most 150), u_inv.sat$_DFF_PN0_/CLK; 15 of 4840 pins over
+    PASS  lvs          11 of 11 items passed, 2166 s
+
+Every other check that had ended when this record was written passed (lock, design, size, structure,
+bench, equiv, coverage, crossings, placement, grid, antenna, macros, mutants, gatesim, parasitics,
+corners, power, routing, exceptions, constrained, sdc, ir, rtl, lvs); DRC was still running, and its
+result and the verdict line are not recorded here. The own checks on ``6_final.odb``, run from a copy of
+the scripts while sign-off ran: the clock tree check passes (``clk_core`` ss 2.479 to 2.893 ns, skew
+0.414 ns; ``hclk`` ss 0.834 to 0.852 ns), the scan flush passes on 16 chains of 4,840 flops, and the
+clock-trunk report fails with 3 met1 segments on ``net33357`` (250 trunk nets, 3,999 segments). The
+outline is 3,164.80 x 2,268.48 um, one met2 pitch narrower than Release 1.7's, since the floorplan sizes
+it from the synthesized area.
+
+The misses stand in ``signoff/pending``. The cause common to ``slack`` and ``electrical`` is that the
+flow's extraction reads lower than sign-off's, as the ECO of revision 2 showed (``eco/rev2.rst``). The next
+step is a repair round on this routed database with sign-off's parasitics, with margin, as a scripted stage.
 
 Run N: one command at e8bd577
 -----------------------------
