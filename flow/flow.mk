@@ -177,7 +177,10 @@ flow-detail-route:
 # slew faults in the flow's extraction from 231 to 32, most of those left between 0.75 and 0.85 ns.
 # A fifth round splits the clock trunk nets still over the slew limit (flow/eco.tcl): on the layout of run A
 # of Release 1.2 one trunk net was left after round 4, and such a round cleared it.
-ECO_ROUNDS = 1 2 3 4 5
+# A sixth round followed on run S, whose five rounds had read the layout with every via as a short
+# (flow/eco_extract.tcl now sets the kit's cut resistances): sign-off found setup and slew misses there
+# that the rounds had not seen.
+ECO_ROUNDS = 1 2 3 4 5 6
 export ECO_CLOCK_SPLIT_ROUNDS = 5
 flow-eco:
 	for round in $(ECO_ROUNDS); do \
@@ -194,11 +197,16 @@ flow-eco-round:
 		RUN_LOG_NAME_STEM=5_4_eco_$(ROUND)
 	$(MAKE) --no-print-directory flow-eco-route ROUND=$(ROUND)
 
-# The trunk nets that the round changed, routed again by themselves and then the block around them; the
-# antenna rounds; the fillers
+# The trunk nets that the round changed or that the clock-trunk report finds off met3 and met4 in the
+# round's input, routed again by themselves and then the block around them; the antenna rounds; the
+# fillers. The report fails whenever it finds an exception, so its exit status is not read here:
+# flow/eco_trunks.tcl stops unless the report file holds its summary line.
 flow-eco-route:
-	rm -f $(ROUTE_RESULTS)/5_route_trunks_input.odb
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trunks.tcl RUN_LOG_NAME_STEM=5_5_trunks_$(ROUND)
+	rm -f $(ROUTE_RESULTS)/5_route_trunks_input.odb $(ROUTE_REPORTS)/5_5_trunk_report_$(ROUND).txt
+	CHECK_ODB=$(ROUTE_RESULTS)/5_route_before_eco.odb CHECK_REPORT=$(ROUTE_REPORTS)/5_5_trunk_report_$(ROUND).txt \
+		openroad -no_init -threads 2 -exit scripts/report_clock_trunks.tcl || true
+	ECO_TRUNK_REPORT=$(ROUTE_REPORTS)/5_5_trunk_report_$(ROUND).txt $(ROUTE_ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_trunks.tcl RUN_LOG_NAME_STEM=5_5_trunks_$(ROUND)
 	if test -f $(ROUTE_RESULTS)/5_route_trunks_input.odb; then \
 		TRUNK_ROUTE_INPUT=5_route_trunks_input.odb TRUNK_ROUTE_OUTPUT=5_5_trunks_$(ROUND).odb \
 			$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl \
