@@ -381,20 +381,20 @@ puts "eco: [dict size $over_slew] nets over the slew limit: $split split along t
   $moved_to_ports port buffers moved to their ports,\
   [dict size $reroute_nets] kept or clock nets routed again, skipped: $skipped"
 
-# Move a register clock pin that sits far from its leaf buffer, on a leaf whose pins are slow, to the
-# nearest leaf of the same branch
+# Give the registers far from the buffer of a slow clock leaf a clock buffer of their own beside it
 # Sign-off holds every register clock pin to 150 ps of transition at tt_025C_1v80, a corner that the flow
 # does not time. On run S the leaf clknet_leaf_3_u_inv.engine_clk held fourteen registers within 75 um of
-# its clkbuf_16 and u_inv.sat 410 um away, and the wire to that one register set all fifteen pins at 0.242 ns
-# at ss and 151.94 ps at tt; the pins of every other leaf read at most 0.197 ns at ss and 127.8 ps at tt. A
-# leaf with a pin over 0.20 ns at the slow corner gives each of its registers more than 100 um from the leaf
-# buffer to the nearest upright leaf of the same root (the clock port or a clock gate's output), with room
-# under the SDC's fanout limit of 16 and its pins under 0.18 ns. The move changes the register's clock
-# arrival by the difference between two leaves of one balanced tree; the setup and hold repair below time it.
-source $::env(FLOW_DIR)/clock_balance.tcl
+# its clkbuf_16 and u_inv.sat 440 um away: 0.114 pF of its 0.146 pF were wire, and all fifteen pins read
+# 0.242 ns at ss and 151.94 ps at tt, where the pins of every other leaf read at most 0.197 ns at ss and
+# 127.8 ps at tt. No other leaf of that clock gate lay within 560 um of u_inv.sat. A leaf with a register
+# clock pin over 0.20 ns at the slow corner gets a clkbuf_16 at the free site nearest its buffer, and the
+# registers more than 100 um from the leaf buffer move to the new buffer's output: the leaf buffer then
+# drives the near registers alone, and the long wire hangs on a buffer of its own. The far registers are
+# clocked one buffer later; the setup and hold repair below time them so.
+source $::env(FLOW_DIR)/clock_tree.tcl
 set clock_pin_slew 0.20
-set target_pin_slew 0.18
 set sink_reach 100.0
+set leaf_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 proc register_clock_pin {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] \
@@ -414,74 +414,75 @@ proc worst_clock_pin_slew {net} {
   }
   return $worst
 }
-proc leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-set moved_sinks 0
+set far_leaves 0
+set far_registers 0
 foreach port {clk_core hclk} {
   set roots [list [[$block findBTerm $port] getNet]]
   while {[llength $roots]} {
     set root [lindex $roots 0]
     set roots [lrange $roots 1 end]
     lappend roots {*}[gated_clock_nets $root]
-    set leaves [upright_leaves $root]
     foreach item [tree_nets $root] {
       lassign $item net parity level kind
-      if {$kind ne "leaf" || $parity != 0 || $level == 0} {
+      if {$kind ne "leaf" || $level == 0} {
         continue
       }
       set slew [worst_clock_pin_slew $net]
       if {$slew <= $clock_pin_slew} {
         continue
       }
-      set driver [leaf_driver $net]
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
       lassign [iterm_center $driver] driver_x driver_y
-      set far 0
+      set far {}
       foreach iterm [$net getITerms] {
         if {![register_clock_pin $iterm]} {
           continue
         }
         lassign [iterm_center $iterm] x y
-        set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        if {$reach <= $sink_reach} {
-          continue
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $sink_reach} {
+          lappend far $iterm
         }
-        incr far
-        set best NULL
-        set best_distance 1e12
-        foreach leaf $leaves {
-          if {$leaf == $net || [llength [$leaf getITerms]] >= $::max_leaf_loads} {
-            continue
-          }
-          set distance [net_distance $leaf [dbu $x] [dbu $y]]
-          if {$distance < $best_distance && [worst_clock_pin_slew $leaf] < $target_pin_slew} {
-            set best $leaf
-            set best_distance $distance
-          }
-        }
-        if {$best == "NULL"} {
-          puts [format "eco: %s/CLK (%.3f ns, %.1f um from its leaf buffer) has no leaf to move to" \
-            [[$iterm getInst] getName] $slew $reach]
-          continue
-        }
-        move_iterm $iterm $best
-        incr moved_sinks
-        puts [format "eco: %s/CLK moved from %s (%.3f ns at the slow corner, %.1f um from its buffer) to %s,\
-          %.1f um away" [[$iterm getInst] getName] [$net getName] $slew $reach [$best getName] [um $best_distance]]
       }
-      if {!$far} {
-        puts [format "eco: %s reads %.3f ns at a clock pin with no register over %.0f um from its buffer" \
+      if {![llength $far]} {
+        puts [format "eco: %s reads %.3f ns at a register clock pin, with no register over %.0f um from its buffer" \
           [$net getName] $slew $sink_reach]
+        continue
       }
+      set index 0
+      while {[$block findInst clkbuf_eco_leaf_$index] != "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $leaf_buffer_master clkbuf_eco_leaf_$index]
+      place_at_free_site $buffer $driver_x $driver_y 50
+      set output_net [odb::dbNet_create $block clknet_eco_leaf_$index]
+      $output_net setSigType CLOCK
+      foreach iterm $far {
+        move_iterm $iterm $output_net
+      }
+      # The leaf net is replaced by a new net, so that it gets a placement estimate below: its extracted
+      # parasitics still hold the long wire
+      set leaf_net [odb::dbNet_create $block "[$net getName]_eco"]
+      $leaf_net setSigType CLOCK
+      set leaf_name [$net getName]
+      foreach iterm [$net getITerms] {
+        move_iterm $iterm $leaf_net
+      }
+      odb::dbNet_destroy $net
+      [$buffer findITerm A] connect $leaf_net
+      [$buffer findITerm X] connect $output_net
+      incr far_leaves
+      incr far_registers [llength $far]
+      puts [format "eco: %s (%.3f ns at the slow corner): %d registers over %.0f um from its buffer moved behind %s,\
+        first %s" $leaf_name $slew [llength $far] $sink_reach [$buffer getName] [[[lindex $far 0] getInst] getName]]
     }
   }
 }
-puts "eco: $moved_sinks register clock pins moved to a nearer leaf"
+puts "eco: $far_leaves clock leaves with a buffer added for $far_registers far registers"
 # Every net gets a placement estimate, and the extracted parasitics then replace it on every net that the
 # SPEF holds; a net that the repair makes or changes is estimated again from placement. With the SPEF
 # alone, the nets that the repair made had no parasitics at all (EST-0027, wire-load models): on
