@@ -11,8 +11,16 @@ set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 if {$rule == "NULL"} {
   utl::error FLW 870 "detail_route_settings: no clock_trunk rule in the database"
 }
+# A local trunk net (no port, pins within 5 um of half perimeter, flow/trunk_route.tcl) that lost its rule
+# keeps it off: its whole route is pin access in the trunk report, and at double spacing the router could
+# not reach the next cell's pin 1.1 um away directly. On run S net33357, from a delay buffer to the clkbuf_16
+# abutting it, took a met1 loop 1.4 um past the load pin, three exceptions in the trunk report, and the same
+# loop again when routed by itself in round 6 with its rule.
+source $::env(FLOW_DIR)/trunk_wires.tcl
+set local_span 5.0
 set restored 0
 set trunks 0
+set local_free 0
 foreach port {clk_core hclk} {
   foreach item [clock_tree_nets $port] {
     lassign $item net parity level kind
@@ -20,6 +28,10 @@ foreach port {clk_core hclk} {
       continue
     }
     incr trunks
+    if {[$net getNonDefaultRule] == "NULL" && ![llength [$net getBTerms]] && [pin_span $net] <= $local_span} {
+      incr local_free
+      continue
+    }
     if {[$net getNonDefaultRule] == "NULL"} {
       $net setNonDefaultRule $rule
       puts "detail_route_settings: clock_trunk rule put back on [$net getName]"
@@ -27,7 +39,7 @@ foreach port {clk_core hclk} {
     }
   }
 }
-puts "detail_route_settings: $trunks trunk nets, rule put back on $restored"
+puts "detail_route_settings: $trunks trunk nets, rule put back on $restored, $local_free local trunk nets without it"
 
 # Take the placement blockages along the SRAM edges off again (global_route_settings.tcl)
 # They kept cells out of the routing cells at the SRAM edges during global routing and its repairs. Left in

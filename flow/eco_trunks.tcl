@@ -62,6 +62,7 @@ if {![info exists ::env(ECO_TRUNK_REPORT)] || ![file isfile $::env(ECO_TRUNK_REP
 set channel [open $::env(ECO_TRUNK_REPORT)]
 set summary 0
 set reported [dict create]
+set local_reroute {}
 foreach line [split [read $channel] "\n"] {
   if {[regexp {^\d+ trunk nets \(} $line]} {
     set summary 1
@@ -82,26 +83,32 @@ foreach name [dict keys $reported] {
   if {[lsearch -exact $trunks $net] < 0} {
     utl::error FLW 836 "eco_trunks: $name of the clock-trunk report is no trunk net of this database"
   }
-  if {[lsearch -exact $reroute $net] < 0} {
+  # A local trunk net loses its rule, and the detailed route joins its pins as pin access
+  # (flow/detail_route_settings.tcl); a longer one is routed again by itself on met3 and met4
+  if {![llength [$net getBTerms]] && [pin_span $net] <= 5.0} {
+    $net setNonDefaultRule NULL
+    lappend local_reroute $net
+    puts "eco_trunks: $name is a local trunk net ([pin_span $net] um of pin span), routed again without its rule"
+  } elseif {[lsearch -exact $reroute $net] < 0} {
     lappend reroute $net
   }
 }
 puts "eco_trunks: [dict size $reported] trunk nets with exceptions in the round's input:\
   [join [dict keys $reported] {, }]"
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_trunks_antennas.log
-if {![llength $reroute]} {
+if {![llength $reroute] && ![llength $local_reroute]} {
   puts "eco_trunks: 0 of [llength $trunks] trunk nets changed by the round, 5_route.odb unchanged"
   exit
 }
 
-# Their wires are taken off and they are routed again globally with their rule
+# Their wires are taken off and they are routed again globally, with their rule but for the local nets above
 global_route -start_incremental
-foreach net $reroute {
+foreach net [concat $reroute $local_reroute] {
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -allow_congestion
 puts "eco_trunks: [llength $reroute] of [llength $trunks] trunk nets changed by the round and routed again globally\
-  with their rule: [join [lmap net $reroute {$net getName}] {, }]"
+  with their rule: [join [lmap net $reroute {$net getName}] {, }]; [llength $local_reroute] local trunk nets without it"
 orfs_write_db $::env(RESULTS_DIR)/5_route_trunks_input.odb
