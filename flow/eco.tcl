@@ -183,6 +183,19 @@ proc move_iterm {iterm net} {
   $iterm connect $net
   $inst setDoNotTouch $kept
 }
+# The round repairs slew to 5% under the SDC's limit for the whole design, and the SDC's own limit is put
+# back before the SDC is written: on run S sign-off read four pins of two nets at 0.7505 and 0.7510 ns
+# against 0.75 ns, which the flow's extraction had read just under the limit.
+set slew_margin 0.05
+set sdc_file $::env(RESULTS_DIR)/5_route.sdc
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+if {![regexp -line {^set_max_transition ([0-9.]+) \[current_design\]$} $sdc_text -> design_slew_limit]} {
+  utl::error FLW 837 "eco: no design slew limit (set_max_transition on current_design) in $sdc_file"
+}
+set_max_transition [expr {$design_slew_limit * (1 - $slew_margin)}] [current_design]
+puts "eco: slew repaired to [expr {$design_slew_limit * (1 - $slew_margin)}] ns, under the SDC's $design_slew_limit ns"
 report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_4_eco_slew.txt
 set over_slew [dict create]
 set report [open $::env(REPORTS_DIR)/5_4_eco_slew.txt]
@@ -202,6 +215,10 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 set split_reach 200.0
+# A net over the limit is split when its route to the farthest load is at least split_route_reach long. On
+# run S the net _14854_ from an a211oi_4 ran 168 um to one buf_2 and read 0.788 ns at ss in sign-off and in
+# the flow's extraction; repair_design, which plans on the Steiner estimate, left it.
+set split_route_reach 100.0
 set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 # Clock trunk nets over the slew limit are split too in the rounds that ECO_CLOCK_SPLIT_ROUNDS names, with a
 # clkbuf_16, and both new nets keep the trunk rule. In a fifth round on the layout of run A of Release 1.2
@@ -321,7 +338,7 @@ foreach name [dict keys $over_slew] {
       set far_distance [dict get $distance $point]
     }
   }
-  if {[um $far_distance] < $split_reach} {
+  if {[um $far_distance] < $split_route_reach} {
     puts "eco: $name not split: [um $far_distance] um of route to its farthest load"
     dict incr skipped short
     continue
@@ -626,4 +643,11 @@ if {![design_is_routed -verbose]} {
 # sign-off extract the result afresh.
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set_max_transition $design_slew_limit [current_design]
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+set channel [open $sdc_file]
+set written [read $channel]
+close $channel
+if {![regexp -line "^set_max_transition $design_slew_limit \\\[current_design\\\]\$" $written]} {
+  utl::error FLW 838 "eco: $sdc_file was written without the SDC's slew limit of $design_slew_limit ns"
+}
