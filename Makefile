@@ -11,7 +11,7 @@ CONFIG = signoff/baq_rc.toml
 # Continuous integration in two branches, which .ci/run runs side by side (make -j2 --output-sync=line ci):
 # the function checks, and the layout through global placement with its stops and sign-off's early run
 # (flow/ci_place.mk). Each branch is a serial make whose log, in build/ci, is printed when it ends.
-CI_BRANCH_function = model-test route-paths-test cases-check derate-selftest unit bench xprop xprop-selftest \
+CI_BRANCH_function = model-test route-paths-test eco-inputs-test cases-check derate-selftest unit bench xprop xprop-selftest \
 	signoff-function
 CI_BRANCH_layout = grade flow-ci-place signoff-early-placed test-flow-stops
 .PHONY: ci-function ci-layout
@@ -35,12 +35,17 @@ model-test:
 route-paths-test:
 	openroad -no_init -exit tests/checks/route_paths_test.tcl
 
-# The committed bench vectors equal a fresh output of their generator (tests/cases/xprop, flow_stops and eco
-# hold bad inputs of the checks, which are written by hand)
+# The readers of the ECO round's inputs from other tools (flow/eco_inputs.tcl), on good and bad inputs
+.PHONY: eco-inputs-test
+eco-inputs-test:
+	tclsh tests/checks/eco_inputs_test.tcl
+
+# The committed bench vectors equal a fresh output of their generator (tests/cases/xprop, flow_stops, eco and
+# eco_inputs hold bad inputs of the checks, which are written by hand)
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -x xprop -x flow_stops -x eco tests/cases build/cases
+	diff -r -x xprop -x flow_stops -x eco -x eco_inputs tests/cases build/cases
 
 # Long-life grade Liberty views, with the check that rejects a loosened limit
 grade: build/grade/grade.txt

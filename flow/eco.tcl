@@ -188,11 +188,9 @@ proc move_iterm {iterm net} {
 # against 0.75 ns, which the flow's extraction had read just under the limit.
 set slew_margin 0.05
 set sdc_file $::env(RESULTS_DIR)/5_route.sdc
-set channel [open $sdc_file]
-set sdc_text [read $channel]
-close $channel
-if {![regexp -line {^set_max_transition ([0-9.]+) \[current_design\]$} $sdc_text -> design_slew_limit]} {
-  utl::error FLW 837 "eco: no design slew limit (set_max_transition on current_design) in $sdc_file"
+source $::env(FLOW_DIR)/eco_inputs.tcl
+if {[catch {sdc_design_slew_limit $sdc_file} design_slew_limit]} {
+  utl::error FLW 837 "eco: $design_slew_limit"
 }
 set_max_transition [expr {$design_slew_limit * (1 - $slew_margin)}] [current_design]
 puts "eco: slew repaired to [expr {$design_slew_limit * (1 - $slew_margin)}] ns, under the SDC's $design_slew_limit ns"
@@ -645,9 +643,6 @@ if {![design_is_routed -verbose]} {
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 set_max_transition $design_slew_limit [current_design]
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-set channel [open $sdc_file]
-set written [read $channel]
-close $channel
-if {![regexp -line "^set_max_transition $design_slew_limit \\\[current_design\\\]\$" $written]} {
+if {[catch {sdc_design_slew_limit $sdc_file} written_limit] || $written_limit != $design_slew_limit} {
   utl::error FLW 838 "eco: $sdc_file was written without the SDC's slew limit of $design_slew_limit ns"
 }

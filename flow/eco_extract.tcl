@@ -12,30 +12,17 @@ load_design 5_route.odb 5_route.sdc
 # the cut layers no resistance, so extraction read every via as a short: on run S the repair rounds read
 # +0.09 ns of setup at ss after round 5, where sign-off, which extracts with the cut resistances, read
 # -0.109 ns on 13 endpoints, and two nets at 0.788 ns of slew that the rounds read under 0.75 ns.
-set magic_names {mcon mcon m2c via m3c via2 via3 via3 via4 via4}
-set tech_file $::env(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.tech
-if {![file isfile $tech_file]} {
-  utl::error FLW 830 "eco_extract: no kit technology file $tech_file"
+source $::env(FLOW_DIR)/eco_inputs.tcl
+if {[catch {kit_cut_resistances $::env(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.tech} cut_ohms]} {
+  utl::error FLW 830 "eco_extract: $cut_ohms"
 }
-set cut_ohms [dict create]
-set channel [open $tech_file]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*contact\s+(\S+)\s+(\d+)\s*$} $line -> name milliohms] && [dict exists $magic_names $name]
-      && ![dict exists $cut_ohms [dict get $magic_names $name]]} {
-    dict set cut_ohms [dict get $magic_names $name] [expr {$milliohms / 1000.0}]
-  }
-}
-close $channel
-dict for {magic_name layer_name} $magic_names {
-  if {![dict exists $cut_ohms $layer_name]} {
-    utl::error FLW 831 "eco_extract: no contact resistance for $magic_name ($layer_name) in $tech_file"
-  }
+dict for {layer_name ohms} $cut_ohms {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   if {$layer == "NULL"} {
     utl::error FLW 832 "eco_extract: no layer $layer_name in the technology"
   }
-  $layer setResistance [dict get $cut_ohms $layer_name]
-  puts "eco_extract: $layer_name [dict get $cut_ohms $layer_name] ohm a cut"
+  $layer setResistance $ohms
+  puts "eco_extract: $layer_name $ohms ohm a cut"
 }
 
 # Extract each corner with the kit's rules: max for the slow corner, min for the fast one

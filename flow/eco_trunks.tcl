@@ -56,25 +56,15 @@ odb::dbDatabase_destroy $before_db
 # input (scripts/report_clock_trunks.tcl, run by flow/flow.mk on 5_route_before_eco.odb) are routed again
 # too: on run S the report found three met1 segments on net33357 after round 5, a net that the next round
 # did not change and so would have kept them.
-if {![info exists ::env(ECO_TRUNK_REPORT)] || ![file isfile $::env(ECO_TRUNK_REPORT)]} {
-  utl::error FLW 834 "eco_trunks: no clock-trunk report of the round's input (ECO_TRUNK_REPORT)"
+source $::env(FLOW_DIR)/eco_inputs.tcl
+if {![info exists ::env(ECO_TRUNK_REPORT)]} {
+  utl::error FLW 834 "eco_trunks: ECO_TRUNK_REPORT names no clock-trunk report of the round's input"
 }
-set channel [open $::env(ECO_TRUNK_REPORT)]
-set summary 0
-set reported [dict create]
+if {[catch {trunk_report_exceptions $::env(ECO_TRUNK_REPORT)} reported]} {
+  utl::error FLW 835 "eco_trunks: $reported"
+}
 set local_reroute {}
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\d+ trunk nets \(} $line]} {
-    set summary 1
-  } elseif {[regexp {^exception: (\S+) } $line -> name]} {
-    dict set reported $name 1
-  }
-}
-close $channel
-if {!$summary} {
-  utl::error FLW 835 "eco_trunks: $::env(ECO_TRUNK_REPORT) has no summary line; the report did not finish"
-}
-foreach name [dict keys $reported] {
+foreach name $reported {
   set net [$block findNet $name]
   if {$net == "NULL"} {
     puts "eco_trunks: $name of the clock-trunk report was replaced by the round; its new nets are routed again"
@@ -93,8 +83,7 @@ foreach name [dict keys $reported] {
     lappend reroute $net
   }
 }
-puts "eco_trunks: [dict size $reported] trunk nets with exceptions in the round's input:\
-  [join [dict keys $reported] {, }]"
+puts "eco_trunks: [llength $reported] trunk nets with exceptions in the round's input: [join $reported {, }]"
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_trunks_antennas.log
 if {![llength $reroute] && ![llength $local_reroute]} {
   puts "eco_trunks: 0 of [llength $trunks] trunk nets changed by the round, 5_route.odb unchanged"
