@@ -81,6 +81,16 @@ such a route, that of ``lb0_e_rdata[4]`` in run J's build: it fails unless the w
 load unreached and the joined graph reaches it 903.88 um along the route. With the join replaced by a
 procedure that returns the graph unchanged, it failed, as it should.
 
+The ECO rounds read three files of other tools through ``flow/eco_inputs.tcl``: the kit's cut resistances
+from the contact table of its magic technology file (for the round's extraction), the design slew limit
+from the SDC (the round repairs to 5% under it and writes the SDC's own limit back), and the trunk nets
+with exceptions from the clock-trunk report of the round's input (routed again). Each reader stops the
+round, naming the file, when the file is missing or lacks what the round needs, such as a cut without a
+contact line or a report without its summary line. ``tests/checks/eco_inputs_test.tcl`` (``make
+eco-inputs-test``, part of ``make ci``) runs them on the hand-written inputs of ``tests/cases/eco_inputs``:
+three good inputs give the expected values and four bad ones fail, each naming its file (7 of 7 cases at
+commit fda1f35).
+
 ``make layout-checks`` runs the four checks and the floorplan check (``scripts/check_floorplan.tcl``,
 described in ``runs/place/compare.rst``) on the final layout of ``bands_final``, the clock tree check
 with the flow's extracted parasitics (``6_final.spef``).
@@ -434,7 +444,8 @@ The ECO of revision 2 from Release 1.7
 --------------------------------------
 
 Revision 2 was first built as a functional ECO on Release 1.7's routed database. Its function is now in the
-tree, and its layout is a new one (run S), so the ECO's patch (``eco/rev2.patch``), scripts and targets
+tree, and its layout is a new one (run T, run S's routed layout repaired by two more ECO rounds), so the
+ECO's patch (``eco/rev2.patch``), scripts and targets
 (``eco/eco.mk``, ``eco/layout.mk``) are no longer part of the build or of CI. They run at commit 8d841fb,
 where the Makefile includes them. Their results there:
 

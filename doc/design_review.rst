@@ -206,7 +206,8 @@ alone.
 State of the revision 2 review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 2's function is now in the tree, and its layout is a new one (run S). The ECO was built from
+Revision 2's function is now in the tree, and its layout is a new one (run T, run S's routed layout
+repaired by two more ECO rounds). The ECO was built from
 Release 1.7's final database in steps (runs O to R, ``runs/eco/rev2.rst``), and its scripts run at commit
 8d841fb. E1, E2 and E4 concern that ECO and were shown on run R. Run R rerouted 409 nets against the ECO's
 goal of 400, a miss that stays listed under ``baq_rc_rev2`` in ``signoff/pending``.

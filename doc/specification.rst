@@ -306,7 +306,8 @@ with an enable would have given synthesis another register cell, whose instance 
 Release 1.7, so an ECO would have had to replace 16 placed flip-flops on the frozen clock tree and
 scan chains.
 
-Revision 2 is the function of the RTL in this tree, and its layout is a new one (run S), with the
+Revision 2 is the function of the RTL in this tree, and its layout is a new one (run T, run S's routed
+layout repaired by two more ECO rounds), with the
 twiddle port select of *Memories* that keeps a table write in flight through a core reset. Revision 2 was
 first made as a functional ECO on the routed database of Release 1.7, with the RTL and bench changes as one
 patch (``eco/rev2.patch``) and its scripts in ``eco/``. Those no longer take part in the build, and they run

@@ -702,3 +702,15 @@ since been removed from the tree is named with the commit that holds it as it ra
      - -
      - ``signoff.rst``: SIGNOFF FAIL on ``slack``, ``electrical`` and ``clocks``; clock-trunk report 3
        exceptions; flow's own slack +0.09 after five ECO rounds
+   * - ``bands_final``, run T: run S's routed layout with ECO rounds 6 (0bdbaa3) and 7 (a415a1c) in the
+       same build, the rounds' extraction with the kit's cut resistances; ``make signoff-layout`` at 5c3b6b8
+     - final, sign-off
+     - +0.015 (sign-off, ss)
+     - 0.000
+     - +0.096 (sign-off, ff)
+     - -
+     - 0 router markers; sign-off DRC 0, LVS 11 of 11
+     - 536,829
+     - ``signoff.rst``: SIGNOFF PASS (29 checks); clock-trunk report 0 exceptions; round 6 split u_inv.sat's
+       clock leaf and repaired setup (its sign-off: +0.037 ns, 7 pins over the slew limit), round 7 split 51
+       nets over 0.7125 ns

@@ -1,19 +1,19 @@
 name,figure,value
 baq_rc,bench_cycles,69830
 baq_rc,bench_line_cycles,5212
-baq_rc,cell_area_um2,515259
-baq_rc,core_area_um2,7.06598e+06
-baq_rc,die_area_um2,7.18033e+06
+baq_rc,cell_area_um2,536829
+baq_rc,core_area_um2,7.06495e+06
+baq_rc,die_area_um2,7.17929e+06
 baq_rc,excepted_endpoints,348
 baq_rc,exceptions,8
-baq_rc,hold_slack_ns,0.089835
+baq_rc,hold_slack_ns,0.095889
 baq_rc,max_delays_ns,72.5
 baq_rc,period_ns,12.5
-baq_rc,power_mw,135.944
-baq_rc,setup_slack_ns,0.077352
-baq_rc,synth_cells,52981
-baq_rc,timed_endpoints,26730
-baq_rc,wire_length_um,3.39837e+06
+baq_rc,power_mw,136.951
+baq_rc,setup_slack_ns,0.014569
+baq_rc,synth_cells,52925
+baq_rc,timed_endpoints,26734
+baq_rc,wire_length_um,3.76217e+06
 baq_rc_rev2,bench_cycles,69830
 baq_rc_rev2,bench_line_cycles,5212
 baq_rc_rev2,cell_area_um2,515866
