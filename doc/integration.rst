@@ -6,23 +6,24 @@ receive polarization, each between the ingest DMA and the corner-turn memory con
 you how to integrate them. The ports, registers and behaviour are specified in :doc:`interface`.
 
 This guide covers revision 2 of the block's function with the fix of the twiddle-table port (see
-`Revisions`_), and its routed layout ``bands_final`` of run S. Run S was built in two steps in a fresh
-clone with an empty ``build/``. ``make layout`` ran at commit b3bfdbe, and ``make signoff-layout`` then ran
-in the same build at commit 63c0b1f. Between the two, only the bench with its cases and models, the list
-of pending misses and the documents changed, so the RTL, constraints and flow are those of b3bfdbe. Its
-sign-off (``signoff run signoff/baq_rc.toml --record``) fails, so run S is not signed off. Sign-off's
-``clocks`` check fails on the clock-pin transition, and its timing reports show setup at ss_100C_1v60
-0.109 ns short and two pins over the slew limit (see `Known limits and open items`_). The full verdict,
-with the checks that ran last (DRC among them), was not read for this guide. Release 1.8 is declared once
-one ``make signoff`` at one commit passes. Every layout figure in this guide was measured on run S unless
-it names another run. What the block leaves open is listed under `Known limits and open items`_.
+`Revisions`_), and its routed layout ``bands_final`` of run T. Run T is the routed database of run S
+(``make layout`` at commit b3bfdbe) repaired by two more ECO rounds of the flow on that database, round 6
+at commit 0bdbaa3 and round 7 at commit a415a1c, after which ``make flow-finish`` wrote the final layout
+and ``make signoff-layout`` ran at commit 5c3b6b8, which changes only the list of pending misses. Run T
+was therefore built in steps on run S's database, and not by one ``make signoff`` at one commit. Its RTL
+and constraints are those of b3bfdbe, and the flow scripts of each round are those of its commit. Its
+sign-off (``signoff run signoff/baq_rc.toml --record``) passes, with 29 checks passed and frozen, rebuilt,
+levels, faults and record not applicable, and the own checks that ``make signoff-layout`` runs after it
+pass too. Release 1.8 is declared once one ``make signoff`` at one commit passes. Every layout figure in
+this guide was measured on run T unless it names another run. What the block leaves open is listed under
+`Known limits and open items`_.
 
 Revisions
 ---------
 
 Two revisions of the function of ``baq_rc`` exist, and the chip can carry either. Revision 1 is Release
 1.7, whose routed layout ``bands_final`` was built and signed off in run N (commit e8bd577,
-``runs/signoff.rst``). The layout of run S carries revision 2 with one fix. Port 0 of the twiddle macro
+``runs/signoff.rst``). The layout of run T carries revision 2 with one fix. Port 0 of the twiddle macro
 ``u_tw`` is selected by ``table_port``, a copy of ``stopped`` without reset, so a core reset during a
 twiddle-table write can no longer write the word into another entry (:doc:`design_review`, T1). The fix adds
 one flip-flop, ``u_tables.table_port``.
@@ -44,20 +45,21 @@ tell which revision an instance is.
      - wraps from 0xFFFF to 0
      - holds 0xFFFF until the next core reset
 
-The chip sees a different outline. The floorplan sizes the outline from the synthesized cell area, and run
-S's is 3,164.80 x 2,268.48 um, one met2 pitch (0.46 um) narrower than Release 1.7's 3,165.26 x 2,268.48 um.
-Its east edge, with the pins on it, the west edge of the keep-out and the east ends of the met5 straps lie
-0.46 um further west, and so do 64 of the 127 pins on the south edge (the first bits of ``scan_in``,
-``haddr`` and ``scan_out``, ``hclk``, ``hresetn``, ``clk_core`` and ``irq`` among them). The pins of the
-west edge and the heights of the east-edge pins are unchanged. The pin table below and
-``runs/handoff/lef.rst`` were written from run S's abstract, and differ from Release 1.7's in these places.
-A floorplan made with Release 1.7's LEF therefore does not take run S's layout as it is. Place each
-instance with the LEF of its own layout, and time it with its own layout's views, since the timing views
-differ too.
+The chip sees a different outline. The floorplan sizes the outline from the synthesized cell area. Run S's
+outline, which the ECO rounds of run T keep, is 3,164.80 x 2,268.48 um, one met2 pitch (0.46 um) narrower than
+Release 1.7's 3,165.26 x 2,268.48 um. Its east edge, with the pins on it, the west edge of the keep-out and
+the east ends of the met5 straps lie 0.46 um further west, and so do 64 of the 127 pins on the south edge (the
+first bits of ``scan_in``, ``haddr`` and ``scan_out``, ``hclk``, ``hresetn``, ``clk_core`` and ``irq`` among
+them). The pins of the west edge and the heights of the east-edge pins are unchanged. The pin table below and
+``runs/handoff/lef.rst`` were written from run T's abstract, and differ from Release 1.7's in these places. A
+floorplan made with Release 1.7's LEF therefore does not take run T's layout as it is. Place each instance
+with the LEF of its own layout, and time it with its own layout's views, since the timing views differ too.
+The abstract of run T is the same as run S's, byte for byte, because the ECO rounds only add and resize cells
+and route nets again.
 
-``make handoff`` writes the views of run S's design to ``build/handoff`` from ``bands_final``. It needs the
-routed layout in ``build/``, which ``make layout`` builds, and ``make signoff`` builds the layout, writes
-the views and signs it off. Release 1.7's views come from ``make handoff`` at commit e8bd577.
+``make handoff`` writes the views of the design in the tree to ``build/handoff`` from ``bands_final``. It
+needs the routed layout in ``build/``, which ``make layout`` builds, and ``make signoff`` builds the layout,
+writes the views and signs it off. Release 1.7's views come from ``make handoff`` at commit e8bd577.
 
 On a chip with Release 1.7, a core reset asserted during a twiddle-table write can write that word into
 another twiddle entry. After such a reset, reload the whole twiddle table before you set ``LOADED``
@@ -95,23 +97,23 @@ Outline
      - layout
    * - die (the macro's ``SIZE``)
      - 3,164.80 x 2,268.48 um, 7.179 mm2
-     - the floorplan of run S, sized from the synthesized cell area
+     - run T, on the floorplan of run S, which is sized from the synthesized cell area
    * - core
      - 3,144.56 x 2,246.72 um at (10.12, 10.88) um
-     - the floorplan of run S
+     - run T, on the floorplan of run S
    * - SRAM macros
      - 10 (nine 512 x 32, one 256 x 32), 2.752 mm2
      - fixed by the floorplan
    * - placed standard cells
-     - 69,488 besides fill and taps, 5,266 of them antenna diodes (535,909 um2 of cell area with the
+     - 69,543 besides fill and taps, 5,267 of them antenna diodes (536,829 um2 of cell area with the
        diodes, counted on ``6_final.odb``)
-     - ``bands_final``, run S
+     - ``bands_final``, run T
    * - tap cells
      - 51,665
-     - ``bands_final``, run S
+     - ``bands_final``, run T
    * - utilization of the core
-     - 47.4% (macros, logic, taps and diodes)
-     - ``bands_final``, run S
+     - 47.5% (macros, logic, taps and diodes)
+     - ``bands_final``, run T
 
 The abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole outline, except below met4 in the
 keep-out. Route the chip's signals around it. Signals inside the block use met1 to met4, and met5 carries
@@ -320,7 +322,7 @@ Below met4 the block draws nothing in the keep-out: no cells, rows, wells, li1, 
 to via3. The floorplan removes the rows there before the tap cells and the grid go in, and blocks li1 to met3
 for routing. ``scripts/check_floorplan.tcl`` checks the routed database for instances, rows and shapes below
 met4 inside the corner, and ``flow/block_views.tcl`` stops without writing the abstract if it finds any.
-Everything below met4 there is yours, for the monitor and its wiring. In the GDS of run S, every shape
+Everything below met4 there is yours, for the monitor and its wiring. In the GDS of run T, every shape
 that touches the keep-out lies on met4 (506 shapes on 71/20), via4 (483 on 71/44) or met5 (525 on 72/20
 and 42 pin shapes on 72/16), except the outline (235/4) and one box on layer 14/0, which the platform's
 layer table does not name. That box covers exactly the keep-out: it is the keep-out's placement blockage
@@ -329,7 +331,7 @@ keep-out.
 
 Above met4 the block's supply grid crosses the keep-out, and the abstract shows it as obstructions taken
 from the layout: 23 met4 straps (1.6 um wide, running north-south, 27.14 um apart), 42 met5 straps (1.6 um
-wide, running east-west, 13.6 um apart) and the 483 via4 cuts that join them (abstract of run S, as
+wide, running east-west, 13.6 um apart) and the 483 via4 cuts that join them (abstract of run T, as
 ``scripts/check_lef.py`` counts them), and nothing below met4. The chip may use met4 and met5 between these
 straps. The straps carry the block's ``VDD`` and ``VSS``. Whether the monitor may take its supply from them
 is the chip's decision, and the block's drop figures below do not include such a load.
@@ -339,7 +341,7 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 1.8 V nominal. Its pins are the met5 straps of its grid,
-82 of ``VDD`` and 83 of ``VSS`` (abstract of run S), 1.6 um wide, running east-west from
+82 of ``VDD`` and 83 of ``VSS`` (abstract of run T), 1.6 um wide, running east-west from
 x = 10.12 to 3,154.68 um. The straps of each net are 27.2 um apart, and each ``VDD`` strap is 13.6 um from
 the next ``VSS`` strap. Inside, met4 straps every 54.28 um join them to the met1 rails of the cells and to
 the supply rings of the SRAMs. Connect every strap on met5. met5 is the kit's top layer, so the chip cannot
@@ -349,7 +351,7 @@ where the chip has a layer there.
 The specification's limit on static IR drop is 3% of the supply on each rail, and in the chip the drops of
 the chip's grid and of the block's grid add. Sign-off measures the block's drop at the typical corner with
 the workload's activity, from its met5 pins as if each strap were fed along its whole length. The block
-uses the share in the table below (sign-off of run S), and the rest of the 3% is the chip's.
+uses the share in the table below (sign-off of run T), and the rest of the 3% is the chip's.
 
 .. list-table::
    :header-rows: 1
@@ -369,13 +371,14 @@ If the chip feeds the straps only at their west and east ends, the drop along ea
 outside what the block measures, so count it in the chip's share. You can measure it at the chip level by
 giving sign-off the chip's real feed points (``power.sources``).
 
-Sign-off's per-instance power report of run S, at the typical corner in its workload, sums to 97.9 mW. By its
+Sign-off's per-instance power report of run T, at the typical corner in its workload, sums to 98.0 mW. By its
 cells, the clock network (clock buffers, inverters and gates) takes 15.4 mW, the registers 18.3 mW, the
-combinational logic 21.1 mW and the ten SRAMs 43.1 mW by their Liberty views. Leakage is 0.17 mW. Sign-off's
-total power figure, which counts the SRAMs' assumed power too, was not read for this guide. For IR analysis
-the specification assumes 4 mW for each 512 x 32 SRAM and 3 mW for the 256 x 32 SRAM. The SRAMs' power is only
-what their Liberty views and that assumption state, and the activity comes from a simulation without cell
-delays, so glitch power is left out. The power and the IR drop are therefore estimates.
+combinational logic 21.1 mW and the ten SRAMs 43.1 mW by their Liberty views. Leakage is 0.17 mW. For IR
+analysis the specification assumes 4 mW for each 512 x 32 SRAM and 3 mW for the 256 x 32 SRAM, 39 mW in all.
+Sign-off's total power of run T is 137.0 mW, in which the SRAMs count 82.1 mW, their Liberty views' 43.1 mW
+with the assumed 39 mW added. The SRAMs' power is only what their Liberty views and that assumption state, and
+the activity comes from a simulation without cell delays, so glitch power is left out. The power and the IR
+drop are therefore estimates.
 
 Clocks
 ------
@@ -409,20 +412,20 @@ over all sinks, SRAM clock pins included.
 
    * - clock
      - corner
-     - mean of the late arrivals at the registers (ns), run S
+     - mean of the late arrivals at the registers (ns), run T
      - earliest to latest sink, late (ns)
    * - ``clk_core``
      - ss_100C_1v60
-     - 3.187
-     - 2.943 to 3.403
+     - 3.186
+     - 2.943 to 3.570
    * - ``clk_core``
      - tt_025C_1v80
      - 1.706
-     - 1.601 to 1.817
+     - 1.601 to 1.892
    * - ``clk_core``
      - ff_n40C_1v95
      - 1.171
-     - 1.109 to 1.244
+     - 1.109 to 1.293
    * - ``hclk``
      - ss_100C_1v60
      - 0.968
@@ -436,13 +439,15 @@ over all sinks, SRAM clock pins included.
      - 0.362
      - 0.357 to 0.367
 
-Both columns are from the reports of ``make handoff`` (``clock_tree_CORNER.txt``) of run S, which take the
-late arrival with the long-life derates at every sink. Sign-off's mean arrival, midway between the early and
-the late arrival (its port-register items), was not read on run S for this guide.
+Both columns are from the reports of ``make handoff`` (``clock_tree_CORNER.txt``) of run T, which take the
+late arrival with the long-life derates at every sink. On ``clk_core`` the latest sink is ``u_inv.sat`` (see
+below). Sign-off's mean arrival at the registers, midway between the early and the late arrival (its
+port-register items), is 2.947, 1.630 and 1.120 ns on ``clk_core`` and 0.897, 0.499 and 0.345 ns on
+``hclk`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 on run T.
 
 The project's clock tree check (``scripts/check_clock_tree.tcl``, with the flow's extraction), which takes
 the arrivals without derates at every sink, SRAM clock pins included (4,720 pins of ``clk_core``, 140 of
-``hclk``), measured on run S:
+``hclk``), measured on run T:
 
 .. list-table::
    :header-rows: 1
@@ -454,33 +459,43 @@ the arrivals without derates at every sink, SRAM clock pins included (4,720 pins
      - skew (ns)
    * - ``clk_core``
      - ss_100C_1v60
-     - 2.479 to 2.893
-     - 0.414
+     - 2.480 to 3.037
+     - 0.558
    * - ``clk_core``
      - ff_n40C_1v95
-     - 1.070 to 1.212
-     - 0.142
+     - 1.070 to 1.249
+     - 0.179
    * - ``hclk``
      - ss_100C_1v60
      - 0.834 to 0.852
      - 0.018
    * - ``hclk``
      - ff_n40C_1v95
-     - 0.343 to 0.353
+     - 0.343 to 0.354
      - 0.011
 
 All four are within the specification's 3.5 ns of insertion delay and 0.6 ns of skew, and the check passes.
-Sign-off's clock checks pass 14 of 16 items on run S and fail on the clock-pin transition (see below).
-Sign-off allows the registers at the ports to differ from the mean arrival by at most 0.5 ns on ``clk_core``
-and 0.6 ns on ``hclk`` in the functional mode. Their largest difference on run S was not read for this guide.
+At both corners the latest ``clk_core`` sink is ``u_inv.sat``, 440 um from its leaf buffer, which ECO round 6
+gave a ``clkbuf_16`` of its own beside that buffer (``clkbuf_eco_leaf_0``). At ss_100C_1v60 it comes 144 ps
+after the next sink.
+
+The clock trunks keep their rule, which puts every trunk segment on met3 or met4 at double width and spacing
+(the ``clock_trunk`` rule). The project's trunk report (``scripts/report_clock_trunks.tcl``) on run T counts
+251 trunk nets with 4,050 trunk segments, 338 pin-access segments and 3,363 vias, none unrouted and no
+exception, and passes.
+
+Sign-off's clock checks pass 16 of 16 items on run T. Sign-off allows the registers at the ports to differ
+from the mean arrival by at most 0.5 ns on ``clk_core`` and 0.6 ns on ``hclk`` in the functional mode. On run
+T their largest difference is 0.180 ns on ``clk_core`` (``u_out.out_data[8]``) and 0.011 ns on ``hclk``,
+both at ss_100C_1v60.
 
 The specification limits the transition on every clock net to 0.40 ns at every corner, the block's own
 clock port nets included, so drive each clock port with an edge no slower than that. The block's
 constraints assume a ``sky130_fd_sc_hd__buf_4`` at each clock port, as at every other input. The Liberty
 views are written without these drivers, so that the chip's own drivers count in their place. Sign-off's
-clock-pin transition at the typical corner is 151.94 ps on run S, at ``u_inv.sat$_DFF_PN0_/CLK``, against
-its limit of 150 ps, and 15 of the 4,840 register clock pins are over the limit in both modes. This is one
-of the checks that fail run S's sign-off.
+clock-pin transition at the typical corner is 117.32 ps on run T, at
+``u_fwd.forward.u_cmul_sum.y_im[15]$_DFF_P_/CLK``, against its limit of 150 ps, and none of the 4,840
+register clock pins is over the limit in either mode.
 
 Resets
 ------
@@ -508,7 +523,7 @@ Port budgets
 The port budgets are the specification's. Each input delay is the time the chip takes after the clock edge
 to present the input at the block's pin, and each output delay the time it needs after the block's pin up to
 its own register. Both count from the mean clock arrival at the block's registers (see `Clocks`_), and the
-block is to meet its setup and hold with the rest of the period. On run S, ``in_ready`` meets its output
+block is to meet its setup and hold with the rest of the period. On run T, ``in_ready`` meets its output
 budget at ss_100C_1v60 with 2.00 ns of setup slack, the worst of all outputs there, and
 1.67 ns of hold slack (sign-off's timing of the functional mode). Every input is assumed driven by a
 ``sky130_fd_sc_hd__buf_4`` and every output loaded with 20 fF, as in ``constraints/baq_rc_func.sdc``.
@@ -572,9 +587,9 @@ Each chain stays within one clock domain, so no chain needs a lockup latch.
      - 140
 
 The specification allows at most 600 flops a chain. The lengths are those of the stitching report of the
-``bands`` placement of run S (``scan_chains.txt`` of its reports), 4,840 flops in all. The scan flush
-(``scripts/scan_flush.py``), which shifts a pattern through every chain of a netlist in simulation, traced
-the same lengths on the final database of run S and passed.
+``bands`` placement of run S, on which run T was built (``scan_chains.txt`` of its reports), 4,840 flops in
+all. The scan flush (``scripts/scan_flush.py``), which shifts a pattern through every chain of a netlist in
+simulation, traced the same lengths on the final database of run T and passed.
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 25 MHz (40 ns). ``test_mode``
 bypasses the reset synchronizer, forces the clock gates of both transform engines on through their test
@@ -654,8 +669,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes these files to ``build/handoff``. It reads each corner in sessions of its own,
-because with several corners in one session the fast view would get the slow corner's delays. The sizes of
-the views of run S were not measured for this guide.
+because with several corners in one session the fast view would get the slow corner's delays. The sizes are
+those of the views of run T.
 
 .. list-table::
    :header-rows: 1
@@ -666,40 +681,70 @@ the views of run S were not measured for this guide.
      - content
      - rests on
    * - ``baq_rc.gds``
-     - not measured
+     - 126.6 MB
      - the layout, with the SRAMs' layouts merged in
      - the routed database and the kit's SRAM GDS
    * - ``baq_rc.lef``
-     - not measured
+     - 65.0 kB
      - abstract: outline, pins, obstructions with the keep-out cut out below met4
      - the routed database, by ``flow/block_views.tcl``, checked by ``scripts/check_lef.py``
    * - ``baq_rc.v``
-     - not measured
+     - 7.8 MB
      - netlist of the routed layout with its antenna diodes, without taps, decaps, fill and supply pins
      - the routed database, by ``flow/block_views.tcl``
    * - ``baq_rc_ss_100C_1v60.lib``, ``baq_rc_tt_025C_1v80.lib``, ``baq_rc_ff_n40C_1v95.lib``
-     - not measured
+     - 169.1 kB each
      - timing model of the functional mode at each corner, with that corner's long-life derates in its
        delays
      - the netlist, that corner's SPEF, the long-life cell views, and the SRAM views scaled from the typical
        one; the derates as annotated delays. Every figure that an SRAM path sets is an estimate, and each
        file says so in its header
    * - ``baq_rc_ss_100C_1v60.spef``, ``baq_rc_tt_025C_1v80.spef``, ``baq_rc_ff_n40C_1v95.spef``
-     - not measured
+     - 78.5, 77.6 and 76.7 MB
      - parasitics of every net
      - OpenRCX with the kit's rules, maximum RC at ss, nominal at tt, minimum at ff
    * - ``baq_rc_func.sdc``, ``baq_rc_shift.sdc``
-     - not measured
+     - 91.4 and 91.5 kB
      - the constraints of each mode as read on the layout
      - ``constraints/``, written at ss_100C_1v60. The port delays name the register clock pin nearest the
        mean clock arrival there, and the long-life derates are written out in full.
        ``scripts/check_sdc.py`` fails on a file that sources another or names an installed tool's path
 
 The SDC files stand alone: they source no file and name no path. Read alone in OpenSTA with ``baq_rc.v``, that
-corner's SPEF and the long-life views, one corner a session, the views of Release 1.7 came within 11 ps of
-sign-off's worst setup and hold slack at every corner in both modes (``make time-handoff-views``,
-``runs/handoff/views.rst``). The views of run S were not timed this way. To time an instance with them, prefix
-the pin and cell names with the instance's path, and set ``SIGNOFF_CORNER`` as for the chip.
+corner's SPEF and the long-life views, one corner a session (``make time-handoff-views`` on copies of run T's
+views, exit status 0), the views of run T come within 14 ps of sign-off's worst setup and hold slack at every
+corner in both modes, as the views of Release 1.7 came within 11 ps (``runs/handoff/views.rst``). The SPEF
+leaves 555 drivers unannotated at every corner. Worst slack in ns, with sign-off's figure in brackets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - check, mode
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - setup, ``func``
+     - +0.019 (+0.015)
+     - +2.953 (+2.962)
+     - +3.898 (+3.911)
+   * - hold, ``func``
+     - +0.345 (+0.344)
+     - +0.199 (+0.199)
+     - +0.096 (+0.096)
+   * - setup, ``shift``
+     - +17.613 (+17.609)
+     - +18.667 (+18.663)
+     - +19.037 (+19.033)
+   * - hold, ``shift``
+     - +0.345 (+0.344)
+     - +0.205 (+0.205)
+     - +0.096 (+0.096)
+
+The largest difference is setup in the functional mode at ff_n40C_1v95, 14 ps below sign-off's. At
+ss_100C_1v60, where the SDC's reference pins were chosen, setup reads 5 ps above sign-off's on the same
+endpoint (``u_recon.operand_sigma[8]``). To time an instance with the views, prefix the pin and cell names
+with the instance's path, and set ``SIGNOFF_CORNER`` as for the chip.
 
 The figures that rest on the scaled SRAM views are estimates: the SRAM paths in every Liberty view, the
 setup and hold slack of the SRAM read and write paths, and the clock arrival at the SRAM clock pins.
@@ -707,7 +752,7 @@ setup and hold slack of the SRAM read and write paths, and the clock arrival at 
 Known limits and open items
 ---------------------------
 
-The sign-off of run S timed each mode at each corner alone, with extracted parasitics, the long-life views
+The sign-off of run T timed each mode at each corner alone, with extracted parasitics, the long-life views
 and derates and propagated clocks. Its worst slack, in ns (hold includes removal):
 
 .. list-table::
@@ -720,44 +765,35 @@ and derates and propagated clocks. Its worst slack, in ns (hold includes removal
      - setup, ``shift``
      - hold, ``shift``
    * - ss_100C_1v60
-     - -0.109
-     - +0.338
-     - +17.593
-     - +0.338
+     - +0.015
+     - +0.344
+     - +17.609
+     - +0.344
    * - tt_025C_1v80
-     - +2.961
+     - +2.962
      - +0.199
-     - +18.653
+     - +18.663
      - +0.205
    * - ff_n40C_1v95
      - +3.911
      - +0.096
-     - +19.026
+     - +19.033
      - +0.096
 
-- Sign-off fails on run S. Its ``clocks`` check fails at tt_025C_1v80 in both modes, with 15 of the
-  4,840 register clock pins over the 150 ps clock-pin transition (151.94 ps at
-  ``u_inv.sat$_DFF_PN0_/CLK``). Its timing at ss_100C_1v60 in the functional mode has 13 endpoints with
-  negative setup slack, the worst ``u_recon.tab_rdata[3]`` at -0.109 ns from
-  ``u_recon.factor_block[1]``, and two pins over the 0.75 ns slew limit (0.788 ns at
-  ``place26506/A`` and ``_63695_/Y``). Hold with removal passes in both modes at every corner, and
-  ``in_ready`` meets its output budget. LVS passes (11 of 11 items) with the SRAMs as black boxes. The
-  verdicts of the slack, electrical and DRC checks were not read for this guide.
-- Run S was built in two steps, ``make layout`` at commit b3bfdbe and ``make signoff-layout`` at commit
-  63c0b1f, not by one ``make signoff`` at one commit. Release 1.8 is declared once one ``make signoff`` at
-  one commit passes.
-- The clock trunks break their rule in three places. The project's trunk report
-  (``scripts/report_clock_trunks.tcl``) on run S counts 250 trunk nets with 3,999 trunk segments, 338
-  pin-access segments and 3,294 vias, none unrouted, and 3 exceptions, three met1 segments of the trunk net
-  ``net33357`` near (1,548.3, 586.0) um, so the report fails. The rule puts every trunk segment on met3 or
-  met4 at double width and spacing (the ``clock_trunk`` rule).
+- Setup at ss_100C_1v60 in the functional mode holds with 0.015 ns, from ``u_recon.factor_block[1]`` to
+  ``u_recon.operand_sigma[8]``, so little margin is left for a change of the layout. The skew of
+  ``clk_core`` at ss_100C_1v60 is 0.558 ns in the project's clock tree check, against its limit of 0.6 ns.
+- Run T was built in steps on run S's routed database, with two ECO rounds at commits 0bdbaa3 and a415a1c
+  and sign-off at commit 5c3b6b8, not by one ``make signoff`` at one commit. Release 1.8 is declared once
+  one ``make signoff`` at one commit passes.
+- LVS and DRC treat the SRAMs as black boxes and do not check inside them, and DRC does not check density.
 - The SRAMs have only a typical view in the kit, so their timing at ss and ff is scaled from it (see
   `Long-life grade`_).
 - The Liberty views cover the functional mode only. Time scan shift with the netlist, the SPEF and
   ``baq_rc_shift.sdc``.
-- The SDC's reference pins were chosen at ss_100C_1v60. Sign-off chooses them at each corner. How close
-  run S's SDC files, read alone, come to sign-off's slacks was not measured (``make
-  time-handoff-views``).
+- The SDC's reference pins were chosen at ss_100C_1v60. Sign-off chooses them at each corner. Read alone,
+  run T's views come within 14 ps of sign-off's slacks, and at ss_100C_1v60 they read setup 5 ps above
+  sign-off's (see `Hand-off views`_).
 - One line period can run longer than 6,000 cycles. When a lone packet's fill starts just before the
   engines finish, the rotation waits for that fill, and a line of a burst that waits in that period starts
   up to about 6,260 cycles after the line before it (:doc:`interface`, *Output*). ``make bench-late-fill``
