@@ -393,7 +393,7 @@ CASE_LIST = [
     ('fullscale', case_fullscale),
     ('trim', case_trim),
     ('tables', case_tables),
-    ('reset_core', case_plain(8)),
+    ('reset_core', case_plain(16)),
     ('reset_ahb', case_plain(4)),
     ('malformed', case_malformed),
     ('unloaded', case_plain(3)),

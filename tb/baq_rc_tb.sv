@@ -1607,8 +1607,11 @@ module baq_rc_tb;
     reg [31:0] bridge;
     reg [31:0] old_word;
     int word_index;
+    int start;
 
     require_set_a();
+    if (packet_count != 16)
+      fail($sformatf("case reset_core has %0d packets, not 16", packet_count));
     prepare(0);
     reg_write(IRQ_ENABLE_ADDR, LINE_DONE);
     send_stream(0, 3);
@@ -1687,7 +1690,7 @@ module baq_rc_tb;
     reg_write(IRQ_ENABLE_ADDR, LINE_DONE);
     leave_stopped();
     pause_kind = PAUSE_NONE;
-    send_stream(5, packet_count - 1);
+    send_stream(5, 7);
     finish_traffic(12 * LINE_PERIOD);
 
     // Reset between clock edges while u_tw writes a twiddle word. The forward engine's last twiddle read
@@ -1717,6 +1720,44 @@ module baq_rc_tb;
     enter_stopped();
     check_tables(0, 3, word_index, ~old_word);
     reg_write(table_base(3) + 4 * word_index, old_word);
+
+    // Reset between clock edges in line traffic. With out_ready high and packets 8 to 12 back to back, the
+    // fill or an engine writes port 0 of a line bank in nearly every clk_core cycle once the first of them
+    // is being sent. From the idle block after a reset, the first line of the stream starts to leave at the
+    // third rotation, where the buffers hold the roles that a reset gives them, and the second at the fourth,
+    // where they do not; so the reset comes while line 9 is sent, when it moves the role of every line bank
+    // and with it the pins of the writes in flight. The write-hold check of the replica and twiddle macros
+    // stays on; the tables must read back whole, and the packets after the reset must come out bit-exact.
+    reg_write(LOADED_ADDR, 32'hF);
+    reg_write(IRQ_STATUS_ADDR, 32'h1F);
+    leave_stopped();
+    start_stream(8, 12);
+    start = cycle;
+    while (line_state[packet_line[9]] == WAITING && cycle - start < 8 * LINE_PERIOD)
+      @(posedge clk_core);
+    wait_mid_line(LINE_PERIOD, 300);
+    if (current_line != packet_line[9] || words_accepted[12] == 0)
+      fail("line traffic was not as planned at the core reset: line of packet 9 being sent and packet 12 started");
+    @(posedge clk_core);
+    #(core_period_ns - 4.93);
+    assert_core_reset();
+    $display("rst_n asserted 4.93 ns before a clk_core edge, in line traffic");
+    end_stream();
+    wait_cycles(30);
+    #(2.9);
+    rst_n = 1;
+    $display("rst_n released at cycle %0d", cycle);
+    wait_core_ready();
+    check_read(LOADED_ADDR, 32'h0, "after the core reset in line traffic");
+    check_read(LINE_COUNT_ADDR, 32'h0, "after the core reset in line traffic");
+    enter_stopped();
+    check_tables(0);
+    reg_write(LOADED_ADDR, 32'hF);
+    reg_write(IRQ_STATUS_ADDR, 32'h1F);
+    reg_write(IRQ_ENABLE_ADDR, LINE_DONE);
+    leave_stopped();
+    send_stream(13, packet_count - 1);
+    finish_traffic(12 * LINE_PERIOD);
   endtask
 
   // Run reset_ahb: hresetn alone in line traffic and in AHB accesses

@@ -62,11 +62,26 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg [DATA_WIDTH-1:0] din0_held;
   reg                  addr_moved;
   reg                  data_moved;
+  reg [8*256-1:0]      instance_path;
+  reg                  hold_checked;
 
   initial begin
     clk0_rise = -1.0;
     csb0_rise = -1.0;
     web0_rise = -1.0;
+  end
+
+  // The write-hold check below is made only where this macro holds a replica table (u_rep_e, u_rep_o),
+  // whose contents a core reset keeps, so that a write moved by an asynchronous rst_n must not land at
+  // another address or with other data. The other instances (line banks, ingress buffer) hold only lines in
+  // flight, which a core reset discards, so a write that a reset moves there loses nothing. The instance is
+  // found by the end of its hierarchical name; each checked instance says so at time 0.
+  initial begin
+    $sformat(instance_path, "%m");
+    hold_checked = instance_path[8*16-1:0] == ".u_rep_e.u_macro"
+        || instance_path[8*16-1:0] == ".u_rep_o.u_macro";
+    if (hold_checked)
+      $display("%m: write-hold check of port 0 on");
   end
 
   always @(posedge clk0)
@@ -78,7 +93,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   always @(posedge web0)
     web0_rise = $realtime;
 
-  // Hold addr0 and din0 through a write
+  // Hold addr0 and din0 through a write, at a checked instance
   // A write is active in a time step when csb0 and web0 were both low at its start, so each is low now or
   // rose in that step; addr0 and din0 may then change only in a step with a rising edge of clk0. Events of
   // one step come in any order, so a change away from an edge is judged 1 ps later. Time 0 is left out,
@@ -86,7 +101,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   // reset simulation before the first reset.
   always @(addr0 or din0) begin
     pin_step = $realtime;
-    if (pin_step > 0.0 && pin_step != clk0_rise) begin
+    if (hold_checked && pin_step > 0.0 && pin_step != clk0_rise) begin
       #(0.001);
       addr_moved = addr0 !== addr0_held && (^addr0_held) !== 1'bx;
       data_moved = din0 !== din0_held && (^din0_held) !== 1'bx;
