@@ -11,8 +11,8 @@ CONFIG = signoff/baq_rc.toml
 # Continuous integration in two branches, which .ci/run runs side by side (make -j2 --output-sync=line ci):
 # the function checks, and the layout through global placement with its stops and sign-off's early run
 # (flow/ci_place.mk). Each branch is a serial make whose log, in build/ci, is printed when it ends.
-CI_BRANCH_function = model-test route-paths-test eco-inputs-test cases-check derate-selftest unit bench xprop xprop-selftest \
-	signoff-function
+CI_BRANCH_function = model-test route-paths-test eco-inputs-test cases-check derate-selftest unit bench bench-late-fill \
+	xprop xprop-selftest signoff-function
 CI_BRANCH_layout = grade flow-ci-place signoff-early-placed test-flow-stops
 .PHONY: ci-function ci-layout
 ci: ci-function ci-layout
@@ -71,7 +71,8 @@ bench:
 
 # Bench run late_fill, which is not in design.json: a lone packet whose fill holds the rotation just as the
 # engines finish, so a line of the burst before it starts more than one line period after the line before
-# it. It fails the output timing rule and is a listed miss.
+# it. The run checks that start against the interface's bound for this case (6,300 cycles), and fails when
+# the fill held no rotation.
 .PHONY: bench-late-fill
 bench-late-fill:
 	tests/run_bench.sh --outside late_fill

@@ -262,7 +262,7 @@ def case_plain(count):
 
 
 def case_single(case, table_sets):
-    # One packet alone and a burst of three, then three rate-3 packets at TRIM 0 for the latency case
+    # One packet alone and three back to back, then three rate-3 packets at TRIM 0 for the latency case
     case_plain(4)(case, table_sets)
     for i in range(3):
         case.add_echo(table_sets, 3, 0)

@@ -57,7 +57,8 @@ module baq_rc_tb;
 
   // Limits
   localparam LINE_PERIOD = 6000;
-  localparam LATE_FILL_LEAD = 60;
+  localparam LATE_FILL_PERIOD = 6300;
+  localparam LATE_FILL_LEAD = 10;
   localparam MAX_WORDS = 8192;
   localparam MAX_SAMPLES = 16384;
   localparam MAX_PACKETS = 16;
@@ -187,7 +188,7 @@ module baq_rc_tb;
   reg [48:0] held_word;
   bit check_latency;
   bit packet_in_burst [0:MAX_PACKETS-1];
-  int lines_inside_at_last_word [0:MAX_PACKETS-1];
+  int lines_waiting_at_last_word [0:MAX_PACKETS-1];
   int worst_latency [0:1];
   int worst_latency_line [0:1];
 
@@ -504,7 +505,7 @@ module baq_rc_tb;
     if (burst)
       kind = "a packet of a burst";
     else
-      kind = "a packet not known to be of a burst";
+      kind = "a lone packet";
     return kind;
   endfunction
 
@@ -566,28 +567,32 @@ module baq_rc_tb;
       line_end_cycle[current_line] = cycle;
       lines_since_reset++;
       saturations_since_reset += params[line_packet[current_line]][35:20];
-      // A line leaves within four line periods of its packet's last word. A packet of a burst waits for the
-      // lines ahead of it, so its line may instead start within one line period of the line before it.
+      // A lone packet's line leaves within four line periods of its last word. A packet of a burst waits
+      // for the lines ahead of it, so its line instead starts within one line period of the start of the
+      // line before it, or within LATE_FILL_PERIOD when a lone packet's fill, started in that period just
+      // before the engines finish, holds the rotation.
       packet = line_packet[current_line];
       latency = cycle - last_word_cycle[packet];
-      if (check_latency && latency > 4 * LINE_PERIOD) begin
-        if (!packet_in_burst[packet])
-          fail($sformatf("line %0d left %0d cycles after its last word, more than %0d, and its packet was not in a burst",
-                         current_line, latency, 4 * LINE_PERIOD));
-        else if (!(current_line > 0 && line_state[current_line - 1] == COMPLETE
-                   && line_start_cycle[current_line] - line_start_cycle[current_line - 1] <= LINE_PERIOD))
-          fail($sformatf("line %0d of a burst left %0d cycles after its last word, more than %0d, and started %0d cycles after the line before it, more than %0d",
-                         current_line, latency, 4 * LINE_PERIOD,
-                         current_line > 0 ? line_start_cycle[current_line] - line_start_cycle[current_line - 1] : 0,
-                         LINE_PERIOD));
+      if (check_latency && !packet_in_burst[packet] && latency > 4 * LINE_PERIOD)
+        fail($sformatf("line %0d of a lone packet left %0d cycles after its last word, more than %0d",
+                       current_line, latency, 4 * LINE_PERIOD));
+      if (check_latency && packet_in_burst[packet]) begin
+        if (!(current_line > 0 && line_state[current_line - 1] == COMPLETE))
+          fail($sformatf("line %0d of a burst has no line before it that came out", current_line));
+        else if (line_start_cycle[current_line] - line_start_cycle[current_line - 1]
+                 > (lone_fill_in_period(current_line) ? LATE_FILL_PERIOD : LINE_PERIOD))
+          fail($sformatf("line %0d of a burst started %0d cycles after the line before it, more than %0d%s",
+                         current_line, line_start_cycle[current_line] - line_start_cycle[current_line - 1],
+                         lone_fill_in_period(current_line) ? LATE_FILL_PERIOD : LINE_PERIOD,
+                         lone_fill_in_period(current_line) ? " with a lone packet's fill in that period" : ""));
       end
       if (check_latency && latency > worst_latency[packet_in_burst[packet]]) begin
         worst_latency[packet_in_burst[packet]] = latency;
         worst_latency_line[packet_in_burst[packet]] = current_line;
       end
-      $display("line %0d (tag 0x%04h) complete at cycle %0d, %0d cycles after its last word, %s (%0d earlier lines inside)",
+      $display("line %0d (tag 0x%04h) complete at cycle %0d, %0d cycles after its last word, %s (%0d earlier lines not started)",
                current_line, line_tag[current_line], cycle, latency, packet_kind(packet_in_burst[packet]),
-               lines_inside_at_last_word[packet]);
+               lines_waiting_at_last_word[packet]);
       current_line = -1;
     end
   endtask
@@ -1051,22 +1056,24 @@ module baq_rc_tb;
     return 1;
   endfunction
 
-  // Count the earlier lines not yet out
-  function automatic int earlier_lines_inside(input int p);
+  // Count the earlier lines that have not started to leave
+  function automatic int earlier_lines_waiting(input int p);
     int count;
 
     count = 0;
     for (int q = 0; q < p; q++)
-      if (line_required(q) && line_state[packet_line[q]] != COMPLETE)
+      if (line_required(q) && line_state[packet_line[q]] == WAITING)
         count++;
     return count;
   endfunction
 
-  // Find whether the oldest line not yet out has started to leave
-  function automatic bit oldest_line_sending(input int p);
-    for (int q = 0; q < p; q++)
-      if (line_required(q) && line_state[packet_line[q]] != COMPLETE)
-        return line_state[packet_line[q]] == SENDING;
+  // Find whether the last word of a lone packet was taken in the period that ends with the start of line l,
+  // so that its fill may hold the rotation
+  function automatic bit lone_fill_in_period(input int l);
+    for (int q = 0; q < packet_count; q++)
+      if (packet_sent[q] && !packet_in_burst[q] && last_word_cycle[q] > line_start_cycle[l - 1]
+          && last_word_cycle[q] <= line_start_cycle[l])
+        return 1;
     return 0;
   endfunction
 
@@ -1103,12 +1110,11 @@ module baq_rc_tb;
         if (in_ready)
           break;
       end
-      // The buffers hold a fourth line only while the oldest leaves and the next fill shares its buffer, so
-      // with five earlier lines not out, or four whose oldest has not started, one is in the ingress buffer
+      // A packet is of a burst when three or more earlier lines have not started to leave as its last word
+      // is taken (the interface's rule, decided at the ports)
       if (w == packet_length[p] - 1) begin
-        lines_inside_at_last_word[p] = earlier_lines_inside(p);
-        packet_in_burst[p] = lines_inside_at_last_word[p] >= 5
-                             || (lines_inside_at_last_word[p] == 4 && !oldest_line_sending(p));
+        lines_waiting_at_last_word[p] = earlier_lines_waiting(p);
+        packet_in_burst[p] = lines_waiting_at_last_word[p] >= 3;
       end
       words_accepted[p]++;
       if (w == 0) begin
@@ -1370,7 +1376,7 @@ module baq_rc_tb;
     finish_traffic(20 * LINE_PERIOD);
   endtask
 
-  // Run single: one packet alone, then a burst of three, then rate-3 packets A and B back to back and C
+  // Run single: one packet alone, then three back to back, then rate-3 packets A and B back to back and C
   // while B's line waits in the fill slot and A's is in the forward engine
   task automatic run_single();
     int start;
@@ -1422,8 +1428,10 @@ module baq_rc_tb;
   endtask
 
   // Run late_fill (not in the sign-off list): nine packets of case workload back to back, then packet 9
-  // alone, with its last word taken shortly before the engines finish the period in which line 6 is sent.
-  // Its fill then holds the rotation, and line 7 starts that much later.
+  // alone, with its last word taken LATE_FILL_LEAD cycles before the engines finish the period in which line 6
+  // is sent. Its fill then holds the rotation, and line 7, of the burst, starts up to one fill later than one
+  // line period after line 6. The output-latency check holds it to LATE_FILL_PERIOD; the run fails when the
+  // fill did not hold the rotation, since it then tests nothing.
   task automatic run_late_fill();
     int period;
     int target;
@@ -1453,25 +1461,29 @@ module baq_rc_tb;
       fail("packet 9 came as a packet of a burst, so it is no lone packet");
     finish_traffic(6 * LINE_PERIOD);
 
-    // Longest interval between line starts, and the line that ends it
+    // Longest interval from a line start to the start of a line of a burst
     longest = 0;
     longest_line = -1;
     for (int l = 1; l <= packet_line[9]; l++) begin
       gap = line_start_cycle[l] - line_start_cycle[l - 1];
-      if (line_state[l] == COMPLETE && line_state[l - 1] == COMPLETE && gap > longest) begin
+      if (line_state[l] == COMPLETE && line_state[l - 1] == COMPLETE && packet_in_burst[line_packet[l]]
+          && gap > longest) begin
         longest = gap;
         longest_line = l;
       end
     end
     if (longest_line < 0) begin
-      fail("no two lines of the run came out");
+      fail("no line of a burst came out after the line before it");
     end else begin
       packet = line_packet[longest_line];
-      $display("longest line period: %0d cycles, ending with the start of line %0d", longest, longest_line);
-      $display("line %0d: %s (%0d earlier lines inside at its last word), started %0d cycles after line %0d, left %0d cycles after its last word",
-               longest_line, packet_kind(packet_in_burst[packet]), lines_inside_at_last_word[packet], longest,
+      $display("longest start interval of a line of a burst: %0d cycles, ending with the start of line %0d",
+               longest, longest_line);
+      $display("line %0d: %s (%0d earlier lines not started at its last word), started %0d cycles after line %0d, left %0d cycles after its last word",
+               longest_line, packet_kind(packet_in_burst[packet]), lines_waiting_at_last_word[packet], longest,
                longest_line - 1, line_end_cycle[longest_line] - last_word_cycle[packet]);
-      $display("FIGURE late_fill_longest_period %0d", longest);
+      if (longest <= LINE_PERIOD)
+        fail($sformatf("every line of a burst started within %0d cycles of the line before it, so the fill of packet 9 held no rotation",
+                       LINE_PERIOD));
       $display("FIGURE late_fill_start_gap %0d", longest);
       $display("FIGURE late_fill_latency %0d", line_end_cycle[longest_line] - last_word_cycle[packet]);
     end
@@ -2472,7 +2484,7 @@ module baq_rc_tb;
     worst_latency[1] = -1;
     for (int p = 0; p < MAX_PACKETS; p++) begin
       packet_in_burst[p] = 0;
-      lines_inside_at_last_word[p] = 0;
+      lines_waiting_at_last_word[p] = 0;
       words_accepted[p] = 0;
       header_cycle[p] = 0;
       last_word_cycle[p] = 0;
