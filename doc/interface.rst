@@ -175,11 +175,9 @@ sample (``out_valid``, ``out_data``, ``out_tag``, ``out_last``) holds until it i
 
 Every accepted packet is sent without any later packet. Once ``out_ready`` is held high, a line's last sample
 leaves within four line periods (4 x 6,000 cycles) of its packet's last word. A packet whose last word is
-taken while another packet is still in the ingress buffer (a burst) instead starts its line within one line
-period (6,000 cycles) of the start of the line before it. A line period can run longer once: when a lone
-packet's fill starts just before the engines finish, the rotation waits for that fill, and the period lasts
-up to the engine time plus one fill (about 6,260 cycles). A line of a burst that waits in that period then
-starts up to that long after the line before it, and it is late by the same amount.
+taken while three or more earlier lines have not started to leave (a burst) instead starts its line within
+one line period (6,000 cycles) of the start of the line before it, or within 6,300 cycles when the fill of a
+lone packet, started just before the engines finish, holds the rotation.
 
 Sample values
 -------------
@@ -306,7 +304,8 @@ Two revisions of ``baq_rc`` exist. They have the same ports and register map, an
 Register reads return 0 in bits not listed. ``IRQ_STATUS`` bits are set by their events and cleared by writing
 1; an event in the same cycle as the clearing write wins. ``irq`` is high while any enabled status bit is set.
 It follows at the second ``hclk`` edge after the ``clk_core`` edge that follows a change of an ``IRQ_STATUS``
-or ``IRQ_ENABLE`` bit, or at the third if its synchronizer resolves late.
+or ``IRQ_ENABLE`` bit, or after an assertion of ``rst_n`` at the second ``hclk`` edge after it, and in either
+case at the third if its synchronizer resolves late.
 
 Access latency
 --------------

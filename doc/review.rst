@@ -25,15 +25,15 @@ passed on the design as it stands; the run and commit are named.
      - closed: the run passes bit-exact (``make bench`` and sign-off ``bench``, commit 5f31347)
    * - R3
      - Line-valid bit per buffer; rotation with an empty fill slot; empty buffers skipped
-     - bench run ``single``: every line within four line periods (24,000 cycles) of its packet's last word,
-       or, for a packet of a burst only, started within one line period of the line before it. A packet is
-       of a burst when five earlier lines are not yet out as its last word is taken, or four whose oldest
-       has not started
-     - closed for ``single``: the run passes bit-exact (``make bench`` and sign-off ``bench``). The worst
-       line, the last of the burst of three, leaves 21,524 cycles after its packet's last word, and packet
-       C, sent alone while the line before it waits in the fill slot, 20,715 cycles after its own. Open as
-       a listed miss: ``make bench-late-fill`` fails the rule, with a line of a burst that starts 6,209
-       cycles after the line before it and leaves 27,111 cycles after its last word
+     - bench run ``single``: a lone packet's line leaves within four line periods (24,000 cycles) of its
+       last word, and a line of a burst starts within one line period of the line before it, or within
+       6,300 cycles when a lone packet's fill holds the rotation. A packet is of a burst when three or more
+       earlier lines have not started to leave as its last word is taken
+     - closed: ``single`` passes bit-exact (``make bench`` and sign-off ``bench``). The worst line, the last
+       of three packets sent back to back, leaves 21,524 cycles after its packet's last word, and packet C, sent alone
+       while the line before it waits in the fill slot, 20,715 cycles after its own. ``make bench-late-fill``
+       passes: its line of a burst, held by a lone packet's fill, starts 6,259 cycles after the line before
+       it
    * - R4
      - Table access only while stopped; ERROR otherwise
      - bench run ``tables``

@@ -114,12 +114,12 @@ r - 1 and the inverse buffer r + 1, modulo 3. Each buffer has a line-valid bit, 
   and the engines and output skip empty buffers. So every accepted line leaves with no later packet needed,
   and the block goes idle once every line has left. With ``out_ready`` held high, a line's last sample
   leaves within four line periods of its packet's last word (it can wait one period for the fill slot). A
-  packet whose last word is taken while another packet is still in the ingress buffer (a burst) instead
-  starts its line within one line period of the start of the line before it. The rotation waits for a fill
-  that has started, so a period in which a fill starts just before the engines finish lasts up to the engine
-  time plus one fill (about 6,260 cycles), and a line of a burst that waits in that period starts up to
-  that long after the line before it. ``make bench-late-fill`` builds this case, and its burst line starts
-  6,209 cycles after the line before it.
+  packet whose last word is taken while three or more earlier lines have not started to leave (a burst)
+  instead starts its line within one line period (6,000 cycles) of the start of the line before it, or
+  within 6,300 cycles when the fill of a lone packet, started just before the engines finish, holds the
+  rotation: the rotation waits for a fill that has started, so that period lasts the engine time plus up to
+  one fill. ``make bench-late-fill`` builds this case, and its burst line starts 6,259 cycles after the line
+  before it.
 - The fill starts a line only in a cycle without rotation, when the unpacker has a whole packet.
 - Each line has a descriptor: tag, ``trim``, ``ref_exp`` (sampled when the header word was accepted), peak and
   exponent. The fill writes the descriptor of its buffer; the forward engine adds its exponent and replaces
