@@ -262,7 +262,8 @@ timing one weakness.
        data from registers without reset, so a reset can only drop their enable
      - the models of the replica and twiddle macros, whose contents a core reset keeps, check at every
        change of ``addr0`` or ``din0`` between clock edges that no write is active; bench run
-       ``reset_core`` asserts ``rst_n`` between edges during a twiddle write, and again in line traffic
+       ``reset_core`` asserts ``rst_n`` between edges during a twiddle write, during a replica write and in
+       line traffic
    * - T2
      - A lone packet whose fill starts just before the engines finish holds the rotation for that fill, so
        one line period lasts the engine time plus up to one fill, and a line of a burst that waits in that
@@ -280,8 +281,11 @@ State of this reading
 - T1: handled. On a copy of the RTL with ``stopped`` selecting the port, run ``reset_core`` stops with
   ``BENCH FAIL baq_rc_tb.dut.u_tw.u_macro: addr0 changed from 0xc8 to 0x0 ... between clk0 edges, during
   a write``, and sign-off's ``bench`` fails on it. On the tree's RTL the run passes, and after the recovery
-  every table word reads back with the written entry holding its old or its new word. The replica part of
-  the check is not reached, since no run resets the block during a replica write at the macro. The line
+  every table word reads back with the written entry holding its old or its new word. The run also asserts
+  ``rst_n`` 4.1 ns into the cycle in which ``u_rep_o`` writes replica word 301. On a copy of the RTL whose
+  replica address is cleared by the core reset, the run stops with ``BENCH FAIL
+  baq_rc_tb.dut.u_rep_o.u_macro: addr0 changed from 0x96 to 0x0 ... between clk0 edges, during a write``,
+  and on the tree's RTL it passes with the word old or new. The line
   banks and the ingress buffer are not checked: they hold only lines in flight, which a core reset
   discards. The run's reset in line traffic comes while line banks are written, and after it the tables
   read back whole and the later lines come out bit-exact.

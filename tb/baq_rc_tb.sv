@@ -233,7 +233,7 @@ module baq_rc_tb;
   int ahb_reset_edges;
   int drops_since_reset;
 
-  bit reset_at_twiddle_write;
+  bit reset_at_table_write;
 
   // AHB master
   semaphore bus;
@@ -1588,14 +1588,15 @@ module baq_rc_tb;
   endtask
 
   // Assert the armed reset a set time into the next data phase, or a set time into the clk_core cycle in
-  // which a twiddle write is at the pins of u_tw
+  // which a table write is at the pins of u_tw or u_rep_e, u_rep_o
   initial begin
     reset_armed = 0;
     forever begin
       wait (reset_armed && ahb_data_phase);
-      // The request toggles at the second hclk edge of the data phase, and u_tw has csb0 and web0 low in
-      // the cycle that begins at the fifth clk_core edge after it, at every phase of the two clocks
-      if (reset_at_twiddle_write) begin
+      // The request toggles at the second hclk edge of the data phase, and the macro written through the
+      // table port has csb0 and web0 low in the cycle that begins at the fifth clk_core edge after it, at
+      // every phase of the two clocks
+      if (reset_at_table_write) begin
         repeat (2)
           @(posedge hclk);
         repeat (5)
@@ -1711,9 +1712,9 @@ module baq_rc_tb;
     enter_stopped();
     word_index = 200;
     old_word = table_value(0, 3, word_index);
-    reset_at_twiddle_write = 1;
+    reset_at_table_write = 1;
     access_with_reset(1, table_base(3) + 4 * word_index, ~old_word, 1, 4.1, error, lost);
-    reset_at_twiddle_write = 0;
+    reset_at_table_write = 0;
     if (lost || !error)
       fail("a twiddle write in flight at rst_n did not end with ERROR");
     $display("rst_n asserted 4.1 ns into the cycle of the write to twiddle entry %0d", word_index);
@@ -1732,6 +1733,26 @@ module baq_rc_tb;
     enter_stopped();
     check_tables(0, 3, word_index, ~old_word);
     reg_write(table_base(3) + 4 * word_index, old_word);
+
+    // Reset between clock edges while u_rep_o writes a replica word. The multiply stage reads the replica
+    // on port 1, so a reset may drop the write but must not move its address or data.
+    word_index = 301;
+    old_word = table_value(0, 2, word_index);
+    reset_at_table_write = 1;
+    access_with_reset(1, table_base(2) + 4 * word_index, ~old_word, 1, 4.1, error, lost);
+    reset_at_table_write = 0;
+    if (lost || !error)
+      fail("a replica write in flight at rst_n did not end with ERROR");
+    $display("rst_n asserted 4.1 ns into the cycle of the write to replica word %0d", word_index);
+    wait_cycles(30);
+    #(3.7);
+    rst_n = 1;
+    $display("rst_n released at cycle %0d", cycle);
+    wait_core_ready();
+    check_read(LOADED_ADDR, 32'h0, "after the core reset in a replica write");
+    enter_stopped();
+    check_tables(0, 2, word_index, ~old_word);
+    reg_write(table_base(2) + 4 * word_index, old_word);
 
     // Reset between clock edges in line traffic. With out_ready high and packets 8 to 12 back to back, the
     // fill or an engine writes port 0 of a line bank in nearly every clk_core cycle once the first of them
@@ -2479,7 +2500,7 @@ module baq_rc_tb;
     sat_phase = 0;
     sat_lines_out = 0;
     sat_position = 0;
-    reset_at_twiddle_write = 0;
+    reset_at_table_write = 0;
     worst_latency[0] = -1;
     worst_latency[1] = -1;
     for (int p = 0; p < MAX_PACKETS; p++) begin
