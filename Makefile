@@ -110,6 +110,25 @@ check-clock-tree:
 check-clock-trunks:
 	CHECK_ODB=$(ODB) openroad -no_init -threads 2 -exit scripts/report_clock_trunks.tcl
 
+# The clock-trunk report must fail on a copy of a routed database (ODB) with 25 um of met1 added to the first
+# local trunk net that the report finds on it
+TRUNK_TEST_DIR = build/checks/clock_trunks_test
+.PHONY: check-clock-trunks-test
+check-clock-trunks-test:
+	mkdir -p $(TRUNK_TEST_DIR)
+	CHECK_ODB=$(ODB) CHECK_REPORT=$(TRUNK_TEST_DIR)/source.txt \
+		openroad -no_init -threads 2 -exit scripts/report_clock_trunks.tcl > $(TRUNK_TEST_DIR)/source.log
+	net=$$(sed -n 's/^report_clock_trunks: [0-9]* local trunk nets without the trunk rule: \([^ ,]*\).*/\1/p' \
+		$(TRUNK_TEST_DIR)/source.log); \
+	if [ -z "$$net" ]; then echo "check-clock-trunks-test: $(ODB) has no local trunk net"; exit 1; fi; \
+	SOURCE_ODB=$(ODB) BAD_ODB=$(TRUNK_TEST_DIR)/local_detour.odb BAD_NET=$$net \
+		openroad -threads 1 -no_init -exit scripts/report_clock_trunks_test.tcl
+	if CHECK_ODB=$(TRUNK_TEST_DIR)/local_detour.odb CHECK_REPORT=$(TRUNK_TEST_DIR)/local_detour.txt \
+		openroad -no_init -threads 2 -exit scripts/report_clock_trunks.tcl > $(TRUNK_TEST_DIR)/local_detour.log; then \
+		echo "check-clock-trunks-test: the report passed a local trunk net with a 25 um detour"; exit 1; fi
+	grep "exception .* local trunk net: " $(TRUNK_TEST_DIR)/local_detour.log
+	echo "check-clock-trunks-test: the report failed on the detour of the local trunk net, as it must"
+
 # The router's own check over a routed database (ODB) with width patches on every trunk wire; a marker
 # between a trunk net and another net fails it. Its marker report goes to build/checks/trunk_width.
 TRUNK_WIDTH_NAME = $(notdir $(patsubst %/,%,$(dir $(ODB))))_$(notdir $(basename $(ODB)))

@@ -208,15 +208,27 @@ Every wire segment and via of each trunk net is written to the report (``build/c
    * - pin access
      - a via below met3, or a segment below met3 at most 5 um long and within 1 um of a pin of its net. These
        are listed and not counted as trunk segments
+   * - local
+     - a segment or via below met3 of a local trunk net: one with no port and its instance pins within 5 um
+       of half perimeter, which the flow routes without the trunk rule as pin access
+       (``flow/detail_route_settings.tcl``, ``flow/eco_trunks.tcl``). Local segments are listed and not
+       counted as trunk segments
    * - exception
-     - any other segment, a trunk segment at another width or with another rule, or a via up to met5
+     - any other segment, a trunk segment at another width or with another rule, or a via up to met5; on a
+       local trunk net, a segment or via on met3 or above, or more than 20 um of wire in all
 
-A trunk net without a routed wire fails the report, and so does any exception. The report is part of the
+A trunk net without a routed wire fails the report, and so does any exception. The summary line gives the
+number of local trunk nets and their shapes, and the report's log names them. The report is part of the
 hand-off. It shows every clock trunk segment, and the block is not finished while it shows an exception.
 
 Limits of the report: a short met1 or met2 stub at a pin is accepted whatever its length within the 5 um,
 and a trunk net whose wire consists only of such stubs has no trunk segment, which the summary line shows
-only in its totals.
+only in its totals. A local trunk net's wire may run anywhere below met3 within its 20 um.
+
+``make check-clock-trunks-test ODB=DB`` shows the local-net limit failing: it writes a copy of the database
+with a met1 segment of 25 um added to the first local trunk net that the report names
+(``scripts/report_clock_trunks_test.tcl``) and fails unless the report fails on it. On run T's final layout
+the copy's report failed with ``exception net33357 local trunk net: 27.06 um of wire, over 20.0 um``.
 
 Results
 -------

@@ -70,12 +70,14 @@ foreach name $reported {
     puts "eco_trunks: $name of the clock-trunk report was replaced by the round; its new nets are routed again"
     continue
   }
-  if {[lsearch -exact $trunks $net] < 0} {
+  # A local trunk net loses its rule, or has lost it in an earlier round, and the detailed route joins its
+  # pins as pin access (flow/detail_route_settings.tcl); a longer one is routed again by itself on met3 and
+  # met4
+  set local [expr {![llength [$net getBTerms]] && [pin_span $net] <= 5.0}]
+  if {[lsearch -exact $trunks $net] < 0 && !($local && [$net getNonDefaultRule] == "NULL")} {
     utl::error FLW 836 "eco_trunks: $name of the clock-trunk report is no trunk net of this database"
   }
-  # A local trunk net loses its rule, and the detailed route joins its pins as pin access
-  # (flow/detail_route_settings.tcl); a longer one is routed again by itself on met3 and met4
-  if {![llength [$net getBTerms]] && [pin_span $net] <= 5.0} {
+  if {$local} {
     $net setNonDefaultRule NULL
     lappend local_reroute $net
     puts "eco_trunks: $name is a local trunk net ([pin_span $net] um of pin span), routed again without its rule"

@@ -14,6 +14,12 @@ set spacing_factor 2
 set stub_length 5.0
 set stub_reach 1.0
 
+# A local trunk net has no port and its instance pins within this half perimeter (um). The flow routes it
+# without the trunk rule, as pin access (flow/detail_route_settings.tcl), so its wire is listed as local and
+# may run on the layers below met3, up to this length in all (um).
+set local_span 5.0
+set local_length 20.0
+
 proc fail {message} {
   puts "report_clock_trunks: FAIL $message"
   exit 1
@@ -130,6 +136,23 @@ proc pin_distance {net x0 y0 x1 y1} {
   return [um [expr {int(round($best))}]]
 }
 
+# Return the half perimeter of the box around a net's instance pins, in um
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} {
+    return 0
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [um [expr {$width + $height}]]
+}
+
 # Find the trunk nets of every clock
 set trunks {}
 set leaf_count 0
@@ -169,14 +192,16 @@ puts $report "Trunk segments must lie on [join $trunk_layers { or }] at $width_f
 puts $report ""
 puts $report [format "%-8s %-40s %-5s %-6s %8s %9s %-12s %-10s %s" clock net kind layer width_um length_um rule status \
   location]
-set counts [dict create trunk 0 pin_access 0 via 0 exception 0]
+set counts [dict create trunk 0 pin_access 0 via 0 exception 0 local 0]
 set exceptions {}
 set unrouted {}
+set local_nets {}
 foreach item $trunks {
   lassign $item port net
   set net_name [$net getName]
   set rule [$net getNonDefaultRule]
   set rule_name [expr {$rule == "NULL" ? "default" : [$rule getName]}]
+  set local [expr {$rule == "NULL" && ![llength [$net getBTerms]] && [pin_span $net] <= $local_span}]
 
   # Check the net's rule on each trunk layer
   set rule_faults {}
@@ -195,6 +220,59 @@ foreach item $trunks {
   if {$wire == "NULL"} {
     lappend unrouted $net_name
     puts $report [format "%-8s %-40s %-5s %-6s %8s %9s %-12s %-10s" $port $net_name - - - - $rule_name unrouted]
+    continue
+  }
+
+  # List a local trunk net's wire as local, and hold it to the layers below met3 and to its length
+  if {$local} {
+    lappend local_nets $net_name
+    set total 0
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set location [format "(%.2f %.2f)-(%.2f %.2f)" [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] \
+          [um [$shape yMax]]]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via == "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer_name [[$via getTopLayer] getName]
+          set kind via
+          set shape_name [$via getName]
+          set width -
+          set length -
+        } else {
+          set layer_name [[$shape getTechLayer] getName]
+          set kind wire
+          set shape_name $layer_name
+          set width [expr {min([$shape getDX], [$shape getDY])}]
+          set length [expr {max([$shape getDX], [$shape getDY]) - $width}]
+          set total [expr {$total + $length}]
+          set width [format %.3f [um $width]]
+          set length [format %.2f [um $length]]
+        }
+        set status local
+        if {$layer_name in $trunk_layers || $layer_name in $upper_layers} {
+          set status exception
+          lappend exceptions [format "%s %s %s: local trunk net on %s" $net_name $shape_name $location $layer_name]
+          dict incr counts exception
+        } else {
+          dict incr counts local
+        }
+        puts $report [format "%-8s %-40s %-5s %-6s %8s %9s %-12s %-10s %s" $port $net_name $kind $shape_name $width \
+          $length $rule_name $status $location]
+      }
+    }
+    if {[um $total] > $local_length} {
+      lappend exceptions [format "%s local trunk net: %.2f um of wire, over %.1f um" $net_name [um $total] \
+        $local_length]
+      dict incr counts exception
+    }
     continue
   }
   set iterator [odb::dbWirePathItr]
@@ -262,8 +340,9 @@ foreach item $trunks {
 }
 puts $report ""
 puts $report [format "%d trunk nets (%d leaf nets not listed): %d trunk segments, %d pin access segments, %d vias, %d\
-  exceptions, %d unrouted nets" [llength $trunks] $leaf_count [dict get $counts trunk] [dict get $counts pin_access] \
-  [dict get $counts via] [dict get $counts exception] [llength $unrouted]]
+  exceptions, %d unrouted nets, %d local trunk nets with %d shapes" [llength $trunks] $leaf_count \
+  [dict get $counts trunk] [dict get $counts pin_access] [dict get $counts via] [dict get $counts exception] \
+  [llength $unrouted] [llength $local_nets] [dict get $counts local]]
 foreach exception $exceptions {
   puts $report "exception: $exception"
 }
@@ -272,6 +351,7 @@ close $report
 puts [format "report_clock_trunks: %d trunk nets, %d trunk segments, %d pin access segments and %d vias (not counted as\
   trunk segments), %d exceptions, %d unrouted nets" [llength $trunks] [dict get $counts trunk] \
   [dict get $counts pin_access] [dict get $counts via] [dict get $counts exception] [llength $unrouted]]
+puts "report_clock_trunks: [llength $local_nets] local trunk nets without the trunk rule: [join $local_nets {, }]"
 foreach exception [lrange $exceptions 0 19] {
   puts "report_clock_trunks: exception $exception"
 }
