@@ -714,3 +714,14 @@ since been removed from the tree is named with the commit that holds it as it ra
      - ``signoff.rst``: SIGNOFF PASS (29 checks); clock-trunk report 0 exceptions; round 6 split u_inv.sat's
        clock leaf and repaired setup (its sign-off: +0.037 ns, 7 pins over the slew limit), round 7 split 51
        nets over 0.7125 ns
+   * - ``bands_final``, run U: ``make layout`` at 94b55df from an empty ``build/`` of a fresh clone, seven ECO
+       rounds
+     - ECO round 2 (stopped)
+     - -0.18 (round 2's input)
+     - -1.21
+     - +0.02
+     - -
+     - 0 router markers after the detailed route
+     - -
+     - ``signoff.rst``: FLW-0836 in round 2's trunk step on the local trunk net ``net33357``; fixed at
+       738a718 (clock-trunk report and ``flow/eco_trunks.tcl``)
