@@ -157,6 +157,36 @@ trunk-route-guard-test: flow-lef flow-lib
 	grep -E "FLW-0895\] trunk_route: [0-9]+ (router markers left|trunk nets without a wire)" $(TRUNK_GUARD_LOG)
 	echo "trunk-route-guard-test: the trunk route stopped on the blocked driver, as it must"
 
+# The route check and clean-up step after the ECO rounds (flow-route-clean) on a copy of a routed database
+# (ROUTED_ODB, with its 5_route.sdc beside it) with one signal net given a met3 piece 0.15 um from a trunk
+# wire (scripts/route_check_bad_input.tcl): the check with ROUTE_CHECK_FINAL=1 must stop with FLW-0957, and
+# the step must route the net again and pass. The copy and the step's files go to a flow variant of their
+# own.
+ROUTED_ODB ?= $(ROUTE_RESULTS)/5_route.odb
+ROUTE_CLEAN_TEST_VARIANT = $(ROUTE_ARRANGEMENT)_route_clean_test
+ROUTE_CLEAN_TEST_RESULTS = $(FLOW_RESULTS)/$(ROUTE_CLEAN_TEST_VARIANT)
+ROUTE_CLEAN_TEST_LOGS = $(FLOW_WORK)/logs/sky130hd/$(FLOW_DESIGN)/$(ROUTE_CLEAN_TEST_VARIANT)
+.PHONY: route-clean-test
+route-clean-test: flow-lef flow-lib
+	rm -rf $(ROUTE_CLEAN_TEST_RESULTS) $(ROUTE_CLEAN_TEST_LOGS) \
+		$(FLOW_WORK)/reports/sky130hd/$(FLOW_DESIGN)/$(ROUTE_CLEAN_TEST_VARIANT)
+	mkdir -p $(ROUTE_CLEAN_TEST_RESULTS)
+	SOURCE_ODB=$(ROUTED_ODB) BAD_ODB=$(ROUTE_CLEAN_TEST_RESULTS)/5_route.odb \
+		BAD_NET_FILE=$(ROUTE_CLEAN_TEST_RESULTS)/bad_nets.txt \
+		openroad -no_init -threads 1 -exit scripts/route_check_bad_input.tcl
+	cp $(dir $(ROUTED_ODB))5_route.sdc $(ROUTE_CLEAN_TEST_RESULTS)/5_route.sdc
+	if ROUTE_CHECK_REPORT=5_8_route_check_final.rpt ROUTE_CHECK_NETS=5_8_route_check_final_nets.txt \
+		ROUTE_CHECK_FINAL=1 $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) \
+		FLOW_VARIANT=$(ROUTE_CLEAN_TEST_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl \
+		RUN_LOG_NAME_STEM=5_8_route_check_final; then \
+		echo "route-clean-test: the final route check passed a met3 piece 0.15 um from a trunk wire"; exit 1; fi
+	grep -E "FLW-0957\] route_check: [0-9]+ router markers between two nets" \
+		$(ROUTE_CLEAN_TEST_LOGS)/5_8_route_check_final.log
+	read victim trunk < $(ROUTE_CLEAN_TEST_RESULTS)/bad_nets.txt; \
+		grep -F "$$victim" $(ROUTE_CLEAN_TEST_LOGS)/5_8_route_check_final.log | grep -F "$$trunk" | grep met3
+	$(MAKE) --no-print-directory flow-route-clean ROUTE_VARIANT=$(ROUTE_CLEAN_TEST_VARIANT)
+	echo "route-clean-test: the final check stopped on the fault, and the clean-up step routed it away, as it must"
+
 # The hand-off netlist with each corner's SPEF and each mode's SDC read alone in OpenSTA with the long-life
 # views of that corner, one session each, as the chip would read them. It prints the worst setup and hold
 # slack of each clock, and fails on a file it cannot read or a clock without a timed path. VIEWS_DIR and

@@ -64,6 +64,21 @@ the final layout of Release 1.7 (run N) it passed in 52 s: 405 routed trunk nets
 router markers, none between a trunk net and another net. It is a check of the flow's databases beside
 sign-off, not a part of it, and ``make own-checks`` does not run it.
 
+The route steps of the flow end after their last router iteration whatever markers are left. After the last
+ECO round the flow runs ``make flow-route-clean`` (``flow/flow.mk``, between ``flow-eco`` and
+``flow-finish``): ``flow/route_check.tcl`` runs the router's check over the whole block with width patches
+on every trunk wire, as ``make check-trunk-width`` does, and lists every net that a marker between two nets
+names, trunk nets excepted. ``flow/route_clean.tcl`` then takes the wires of the listed nets off, routes
+them again globally and in detail with every trunk wire held at its full width, and stops (FLW-0958) if a
+net so routed breaks the antenna rule, since no antenna round follows. The check then runs again and fails
+the flow (FLW-0957) on any marker between two nets, as the first check does on a marker between trunk nets
+only. Markers on one net or between a net and a cell are counted by type and not acted on. ``make
+route-clean-test ROUTED_ODB=DB`` gives one signal net of a copy of DB a met3 piece 0.15 um from a 0.60 um
+trunk segment (``scripts/route_check_bad_input.tcl``), which the router's check sees only with the trunk
+wire at its full width, in a flow variant of its own (``bands_route_clean_test``). It fails unless the
+final check stops on the copy with FLW-0957 on a marker between those two nets, and the step then routes
+the net again and passes.
+
 ``make time-handoff-views`` reads the hand-off views as the chip would (``scripts/time_handoff_views.tcl``
 in OpenSTA): the netlist with one corner's SPEF and one mode's SDC, and the long-life Liberty views of that
 corner, one session for each corner and mode. ``VIEWS_DIR`` and ``VIEWS_GRADE`` name the views and the

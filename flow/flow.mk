@@ -236,11 +236,29 @@ flow-eco-route:
 	done
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_7_eco_fill_$(ROUND)
 
+# The router's check of the whole block after the last ECO round, with every trunk wire at its full width
+# (flow/route_check.tcl); the nets that its markers name are routed again (flow/route_clean.tcl) and the
+# block is checked again, which then fails on any marker
+.PHONY: flow-route-clean
+flow-route-clean:
+	rm -f $(ROUTE_RESULTS)/5_8_route_clean_nets.txt $(ROUTE_RESULTS)/5_8_route_clean_nets_after.txt
+	ROUTE_CHECK_REPORT=5_8_route_check.rpt ROUTE_CHECK_NETS=5_8_route_clean_nets.txt \
+		$(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl \
+		RUN_LOG_NAME_STEM=5_8_route_check
+	if test -s $(ROUTE_RESULTS)/5_8_route_clean_nets.txt; then \
+		ROUTE_CLEAN_NETS=5_8_route_clean_nets.txt $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run \
+			RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_8_route_clean || exit 1; \
+		ROUTE_CHECK_REPORT=5_8_route_check_after.rpt ROUTE_CHECK_NETS=5_8_route_clean_nets_after.txt \
+			ROUTE_CHECK_FINAL=1 $(ROUTE_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run \
+			RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_8_route_check_after || exit 1; \
+	fi
+
 flow-finish:
 	$(ROUTE_ORFS) do-finish do-gds
 
 flow-route: flow-route-start
-	$(MAKE) --no-print-directory flow-cts flow-grt flow-detail-route flow-eco flow-finish flow-route-image
+	$(MAKE) --no-print-directory flow-cts flow-grt flow-detail-route flow-eco flow-route-clean flow-finish \
+		flow-route-image
 
 # Routed layout picture for the run records
 .PHONY: flow-route-image

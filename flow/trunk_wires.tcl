@@ -429,3 +429,42 @@ proc remove_width_patches {nets} {
   }
   return $count
 }
+
+# Return the markers of a detailed-router report (detailed_route -output_drc or drt::check_drc
+# -output_file), each as a list of its type, its layer, the sorted net names among its sources, its
+# other sources and its box. Each marker is three lines: its type, its sources, its box and layer. A line
+# that is not read stops the caller (FLW-0956), and so does a missing report.
+proc router_markers {report} {
+  if {![file isfile $report]} {
+    utl::error FLW 956 "router_markers: the router wrote no report $report"
+  }
+  set channel [open $report]
+  set text [string trimright [read $channel] "\n"]
+  close $channel
+  set markers {}
+  if {$text eq ""} {
+    return $markers
+  }
+  set lines [split $text "\n"]
+  if {[llength $lines] % 3} {
+    utl::error FLW 956 "router_markers: $report has [llength $lines] lines, not three for each marker"
+  }
+  for {set i 0} {$i < [llength $lines]} {incr i 3} {
+    lassign [lrange $lines $i [expr {$i + 2}]] kind sources place
+    if {![regexp {^\s*violation type: (.+)$} $kind - kind] || ![regexp {^\s*srcs:(.*)$} $sources - sources]
+        || ![regexp {^\s*bbox = (.+) on Layer (\S+)\s*$} $place - box layer]} {
+      utl::error FLW 956 "router_markers: line [expr {$i + 1}] of $report is not read: [lindex $lines $i]"
+    }
+    set nets {}
+    set others {}
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        lappend nets [string map {\\ {}} [string range $source 4 end]]
+      } else {
+        lappend others $source
+      }
+    }
+    lappend markers [list [string trim $kind] $layer [lsort -unique $nets] $others [string trim $box]]
+  }
+  return $markers
+}

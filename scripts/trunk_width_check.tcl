@@ -36,29 +36,18 @@ if {![file isfile $report]} {
   fail "the router's check wrote no report $report"
 }
 
-# Each marker is three lines: its type, its sources, its box and layer
-set channel [open $report]
-set lines [split [string trimright [read $channel] "\n"] "\n"]
-close $channel
+# The markers of the report (router_markers in flow/trunk_wires.tcl stops on a line it does not read)
 set markers 0
 set faults {}
-for {set i 0} {$i < [llength $lines]} {incr i 3} {
-  lassign [lrange $lines $i [expr {$i + 2}]] kind sources place
-  if {![regexp {^violation type: (.+)$} $kind - kind] || ![regexp {^\s*srcs:(.*)$} $sources - sources]
-      || ![regexp {on Layer (\S+)\s*$} $place - layer]} {
-    fail "line [expr {$i + 1}] of $report is not read: [lindex $lines $i]"
-  }
+foreach marker [router_markers $report] {
+  lassign $marker kind layer nets others place
   incr markers
-  set nets [lmap source $sources {
-    expr {[string match net:* $source] ? [string map {\\ {}} [string range $source 4 end]] : [continue]}
-  }]
-  set nets [lsort -unique $nets]
   if {[llength $nets] < 2} {
     continue
   }
   set trunk [lmap name $nets {expr {[dict exists $trunk_names $name] ? $name : [continue]}}]
   if {[llength $trunk]} {
-    lappend faults [list $kind $layer [join $nets " and "] [string trim $place]]
+    lappend faults [list $kind $layer [join $nets " and "] "bbox = $place on Layer $layer"]
   }
 }
 puts "trunk_width_check: removed [remove_width_patches $trunks] of $patches width patches"
