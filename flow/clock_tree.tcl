@@ -27,6 +27,24 @@ proc tree_cell_output {inst} {
   return NULL
 }
 
+# Return whether an instance pin is a register's clock pin: the CLK input of a standard cell that is neither
+# a clock gate nor a cell of the tree
+proc is_register_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] \
+    && [$master findMTerm GCLK] == "NULL" && ![is_tree_cell $master]}]
+}
+
+# Return whether a net drives a register's clock pin
+proc drives_register_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {[is_register_clock_pin $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Walk the tree below a net through buffers and inverters. Return a list of {net parity level kind},
 # where parity counts the inverters passed, level the buffers from the start and kind is trunk for a net
 # that drives another buffer or inverter, leaf otherwise.

@@ -16,15 +16,25 @@ if {$rule == "NULL"} {
 # not reach the next cell's pin 1.1 um away directly. On run S net33357, from a delay buffer to the clkbuf_16
 # abutting it, took a met1 loop 1.4 um past the load pin, three exceptions in the trunk report, and the same
 # loop again when routed by itself in round 6 with its rule.
+#
+# A net that drives a register's clock pin is a clock leaf and keeps the default rule, as the tree's leaves
+# do, also where it drives a buffer too: an ECO round's leaf buffer for far registers (flow/eco.tcl) hangs
+# on such a net. With the trunk rule its route to the register pins would run on met3 and met4 at double
+# spacing beside the trunk wires around it.
 source $::env(FLOW_DIR)/trunk_wires.tcl
 set local_span 5.0
 set restored 0
 set trunks 0
 set local_free 0
+set leaf_free 0
 foreach port {clk_core hclk} {
   foreach item [clock_tree_nets $port] {
     lassign $item net parity level kind
     if {$kind != "trunk"} {
+      continue
+    }
+    if {[drives_register_clock $net]} {
+      incr leaf_free
       continue
     }
     incr trunks
@@ -39,7 +49,8 @@ foreach port {clk_core hclk} {
     }
   }
 }
-puts "detail_route_settings: $trunks trunk nets, rule put back on $restored, $local_free local trunk nets without it"
+puts "detail_route_settings: $trunks trunk nets, rule put back on $restored, $local_free local trunk nets without it,\
+  $leaf_free clock leaves with a buffer on the default rule"
 
 # Take the placement blockages along the SRAM edges off again (global_route_settings.tcl)
 # They kept cells out of the routing cells at the SRAM edges during global routing and its repairs. Left in

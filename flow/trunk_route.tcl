@@ -109,6 +109,22 @@ set unrouted [lmap net $routed {expr {[$net getWire] == "NULL" ? [$net getName] 
 if {[llength $unrouted]} {
   utl::error FLW 895 "trunk_route: [llength $unrouted] trunk nets without a wire, first [lindex $unrouted 0]"
 }
+
 remove_width_patches $held
 set_wire_type $held ROUTED
 write_db $::env(RESULTS_DIR)/$output
+
+# The router's report at the end of its iterations can leave out a marker that its check of the finished
+# wires finds, and that check finds it only in a session of its own. So the written wires are checked in a
+# new session (scripts/trunk_width_check.tcl, every trunk wire at its full width), and a marker between two
+# trunk nets there stops the step as well.
+set check_report [file rootname $drc_report]_check.rpt
+set check_script [file join [file dirname $::env(FLOW_DIR)] scripts trunk_width_check.tcl]
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+if {[catch {exec env CHECK_ODB=$::env(RESULTS_DIR)/$output CHECK_REPORT=$check_report $openroad -no_init \
+      -threads [env_or NUM_CORES 4] -exit $check_script 2>@1} check_log]} {
+  puts $check_log
+  utl::error FLW 895 "trunk_route: the router's check of $output in a session of its own found markers between\
+    two trunk nets or could not run, see $check_report"
+}
+puts [join [lsearch -all -inline [split $check_log "\n"] "trunk_width_check: *"] "\n"]

@@ -2,6 +2,7 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname $script_dir]
+source [file join $project_dir flow clock_tree.tcl]
 
 # Trunks run on met3 and met4 at double the layer's default width, with double spacing in their rule
 set clock_ports {clk_core hclk}
@@ -70,7 +71,10 @@ proc buffer_kind {master} {
 }
 
 # Walk a clock from its port through buffers, inverters and clock gates. A trunk net is one that drives
-# another buffer or inverter of the tree; the nets that drive only registers, macros and gates are leaves.
+# another buffer or inverter of the tree and no register; the nets that drive only registers, macros and
+# gates are leaves, and so is a net that drives a register's clock pin and a buffer as well, a leaf with an
+# ECO round's buffer for its far registers, which the flow routes on the default rule
+# (flow/detail_route_settings.tcl; drives_register_clock in flow/clock_tree.tcl).
 proc clock_nets {port} {
   global block
   set bterm [$block findBTerm $port]
@@ -108,6 +112,9 @@ proc clock_nets {port} {
       if {$output != "NULL"} {
         lappend queue $output
       }
+    }
+    if {$kind eq "trunk" && [drives_register_clock $net]} {
+      set kind leaf
     }
     lappend found [list $net $kind]
   }
