@@ -157,6 +157,27 @@ trunk-route-guard-test: flow-lef flow-lib
 	grep -E "FLW-0895\] trunk_route: [0-9]+ (router markers left|trunk nets without a wire)" $(TRUNK_GUARD_LOG)
 	echo "trunk-route-guard-test: the trunk route stopped on the blocked driver, as it must"
 
+# The check of flow/trunk_route.tcl in a session of its own must stop the step with FLW-0895 on a copy of a
+# routed database (TRUNK_CHECK_ODB) with the wire of the trunk net TRUNK_CHECK_NET taken off
+# (tests/checks/trunk_wire_off.tcl), where the route of that net by itself ends with a marker between two
+# trunk nets that the router's own report leaves out. The copy and the step's files go to a flow variant of
+# their own.
+TRUNK_CHECK_VARIANT = $(ROUTE_ARRANGEMENT)_trunk_check
+TRUNK_CHECK_RESULTS = $(FLOW_RESULTS)/$(TRUNK_CHECK_VARIANT)
+TRUNK_CHECK_LOG = $(FLOW_WORK)/logs/sky130hd/$(FLOW_DESIGN)/$(TRUNK_CHECK_VARIANT)/5_5_trunks_alone.log
+.PHONY: trunk-check-guard-test
+trunk-check-guard-test: flow-lef flow-lib
+	rm -rf $(TRUNK_CHECK_RESULTS)
+	mkdir -p $(TRUNK_CHECK_RESULTS)
+	SOURCE_ODB=$(TRUNK_CHECK_ODB) NET=$(TRUNK_CHECK_NET) BAD_ODB=$(TRUNK_CHECK_RESULTS)/5_route_trunks_input.odb \
+		openroad -no_init -threads 1 -exit tests/checks/trunk_wire_off.tcl
+	if TRUNK_ROUTE_INPUT=5_route_trunks_input.odb TRUNK_ROUTE_OUTPUT=5_5_trunks.odb $(ROUTE_ORFS) NUM_CORES=4 \
+		FLOW_VARIANT=$(TRUNK_CHECK_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl \
+		RUN_LOG_NAME_STEM=5_5_trunks_alone; then \
+		echo "trunk-check-guard-test: the trunk route passed a route that its check finds markers in"; exit 1; fi
+	grep "FLW-0895\] trunk_route: the router's check of 5_5_trunks.odb in a session of its own" $(TRUNK_CHECK_LOG)
+	echo "trunk-check-guard-test: the trunk route stopped on the markers of its check, as it must"
+
 # The route check and clean-up step after the ECO rounds (flow-route-clean) on a copy of a routed database
 # (ROUTED_ODB, with its 5_route.sdc beside it) with one signal net given a met3 piece 0.15 um from a trunk
 # wire (scripts/route_check_bad_input.tcl): the check with ROUTE_CHECK_FINAL=1 must stop with FLW-0957, and

@@ -48,6 +48,18 @@ without a wire. On the global-route database of Release 1.7 (run N) it stopped t
 met3 and met4 blocked around ``clkbuf_3_6__f_u_fwd.engine_clk``: ``[ERROR FLW-0895] trunk_route: 6 router
 markers left on the trunks``, after the router's 64 iterations (17 min).
 
+The router's report at the end of its iterations can leave out a marker that its check of the finished
+wires finds, and a check in the routing session itself found none on such wires. So after writing its wires
+the step runs ``scripts/trunk_width_check.tcl`` on them in a new openroad session, every trunk wire at its
+full width, and stops with FLW-0895 on any marker between two trunk nets. It stopped so on a database of run
+V after its first ECO round (``runs/signoff.rst``) with the wire of ``clknet_leaf_3_u_inv.engine_clk_eco``
+taken off and its trunk rule left on: the route of that net ended with a report of no marker, and the check
+found three met3 spacing markers between it and ``clknet_2_0_0_u_inv.engine_clk``. ``make
+trunk-check-guard-test TRUNK_CHECK_ODB=DB TRUNK_CHECK_NET=NET`` repeats that test on a routed database in a
+flow variant of its own (``bands_trunk_check``; ``tests/checks/trunk_wire_off.tcl`` takes the wire off). It
+needs a database where the route of that net by itself leaves such a marker, as run V's after round 1 (at
+commit 72e1bbe) does; the flow at the tree's commit gives that net no trunk rule.
+
 The detailed router reads a wire path of the database at its layer's width, not at the width of the rule
 the path carries, so its own check takes a trunk segment that it did not draw in the same session for
 0.30 um wide where it is 0.60 um (``runs/route/width_patches.rst``). While the router runs, each held trunk
@@ -205,7 +217,11 @@ Clock trunks
 gates. A trunk net is a net of that tree that drives another buffer or inverter of it, from the clock root
 down to the last level of buffers. This is the same division as the flow's ``flow/cts_finish.tcl``, which
 gives the trunks their rule. The tree builder's dummy loads, whose outputs are open, do not make a net a
-trunk. Leaf nets are counted and not listed.
+trunk. A net that drives a register's clock pin is a leaf, also where it drives a buffer as well: an ECO
+round's buffer for the far registers of a clock leaf (``flow/eco.tcl``) hangs on the leaf net, which
+keeps the default rule (``drives_register_clock`` in ``flow/clock_tree.tcl``, used by
+``flow/detail_route_settings.tcl`` too). Before the ECO rounds no trunk net drives a register. Leaf nets
+are counted and not listed.
 
 Every wire segment and via of each trunk net is written to the report (``build/checks/clock_trunks/``, or
 ``CHECK_REPORT``) with the net, layer, width, length, the net's non-default rule and a status:
