@@ -725,3 +725,24 @@ since been removed from the tree is named with the commit that holds it as it ra
      - -
      - ``signoff.rst``: FLW-0836 in round 2's trunk step on the local trunk net ``net33357``; fixed at
        738a718 (clock-trunk report and ``flow/eco_trunks.tcl``)
+   * - ``bands_final``, run V: ``make signoff`` at 72e1bbe from an empty ``build/`` of a fresh clone
+     - ECO round 2 (stopped)
+     - -0.18 (round 2's input)
+     - -1.21
+     - +0.02
+     - -
+     - router's check after round 1: 3 met3 spacing markers between two trunk nets
+     - -
+     - ``signoff.rst``: round 1 put the trunk rule on ``clknet_leaf_3_u_inv.engine_clk_eco`` and routed it by
+       itself; the router's last report left its marker out; fixed at 764e32f, route check at 88cb055
+   * - ``bands_final``, run W: run V's routed database carried on through seven ECO rounds and the route
+       check at 764e32f; ``make signoff-layout`` at 764e32f
+     - final, sign-off
+     - +0.055 (sign-off, ss)
+     - 0.000
+     - +0.096 (sign-off, ff)
+     - -
+     - 0 markers between two nets in the route check; sign-off routing 0, DRC 0, LVS 11 of 11
+     - 536,812
+     - ``signoff.rst``: SIGNOFF PASS (28 checks, ``lock`` not applicable); clock-trunk report 0 exceptions;
+       the ECO leaf net ``clknet_leaf_3_u_inv.engine_clk_eco`` on the default rule
