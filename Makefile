@@ -236,9 +236,19 @@ layout-checks:
 	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(LAYOUT_RESULTS)/6_final.spef openroad -no_init -threads 2 -exit \
 		scripts/check_clock_tree.tcl || status=1; \
 	CHECK_ODB=$(FINAL_ODB) openroad -no_init -threads 2 -exit scripts/report_clock_trunks.tcl || status=1; \
+	$(MAKE) --no-print-directory check-clock-slew ODB=$(FINAL_ODB) || status=1; \
 	CHECK_ODB=$(FINAL_ODB) CHECK_CONFIG=flow/config.mk openroad -threads 1 -no_init -exit \
 		scripts/check_floorplan.tcl || status=1; \
 	exit $$status
+
+# Transition on every pin of both clock trees against the SDC's clock-path limit, in both modes at every
+# corner, with the parasitics that sign-off extracted from the layout (scripts/check_clock_slew.tcl). It
+# runs after sign-off, which writes them; SPEF_DIR names another folder of CORNER.spef files.
+SPEF_DIR ?= build/signoff/baq_rc/parasitics
+.PHONY: check-clock-slew
+check-clock-slew:
+	CHECK_ODB=$(ODB) CHECK_SPEF_DIR=$(SPEF_DIR) CHECK_REPORT=build/checks/clock_slew.txt \
+		openroad -no_init -threads 2 -exit scripts/check_clock_slew.tcl
 
 # The whole sign-off from a clean checkout: the layout to GDS with its repair rounds on the routed
 # database, its hand-off views, sign-off's run with its record and the own checks. It fails when any of
