@@ -250,6 +250,25 @@ check-clock-slew:
 	CHECK_ODB=$(ODB) CHECK_SPEF_DIR=$(SPEF_DIR) CHECK_REPORT=build/checks/clock_slew.txt \
 		openroad -no_init -threads 2 -exit scripts/check_clock_slew.tcl
 
+# The clock transition check must fail on a copy of a final database (ODB) whose first clk_core leaf with
+# eight register clock pins has its driver swapped for the smallest cell of its kind, with the parasitics
+# of the unchanged layout (scripts/check_clock_slew_test.tcl), and must name that leaf's pins
+SLEW_TEST_DIR = build/checks/clock_slew_test
+.PHONY: check-clock-slew-test
+check-clock-slew-test:
+	mkdir -p $(SLEW_TEST_DIR)
+	SOURCE_ODB=$(ODB) BAD_ODB=$(SLEW_TEST_DIR)/weak_leaf.odb \
+		openroad -no_init -threads 1 -exit scripts/check_clock_slew_test.tcl | tee $(SLEW_TEST_DIR)/weak_leaf.log
+	driver=$$(sed -n 's/^check_clock_slew_test: leaf net .*, driver \([^ ]*\) now .*/\1/p' $(SLEW_TEST_DIR)/weak_leaf.log); \
+	if [ -z "$$driver" ]; then echo "check-clock-slew-test: no driver was swapped"; exit 1; fi; \
+	if CHECK_ODB=$(SLEW_TEST_DIR)/weak_leaf.odb CHECK_SPEF_DIR=$(SPEF_DIR) CHECK_REPORT=$(SLEW_TEST_DIR)/weak_leaf.txt \
+		openroad -no_init -threads 2 -exit scripts/check_clock_slew.tcl > $(SLEW_TEST_DIR)/check.log 2>&1; then \
+		echo "check-clock-slew-test: the check passed a leaf driven by a weak cell"; exit 1; fi; \
+	grep -q -F "$$driver/" $(SLEW_TEST_DIR)/weak_leaf.txt || { \
+		echo "check-clock-slew-test: the check failed without naming a pin of $$driver's net"; exit 1; }; \
+	grep "FAIL" $(SLEW_TEST_DIR)/check.log | head -3; \
+	echo "check-clock-slew-test: the check failed on the weak leaf driver $$driver, as it must"
+
 # The whole sign-off from a clean checkout: the layout to GDS with its repair rounds on the routed
 # database, its hand-off views, sign-off's run with its record and the own checks. It fails when any of
 # them fails. Placement runs at eight threads, routing at the counts of flow/flow.mk.

@@ -1,7 +1,7 @@
 Layout checks
 =============
 
-Four scripts check the layout flow's databases for what sign-off does not measure.
+Five scripts check the layout flow's databases for what sign-off does not measure.
 
 Running the checks
 ------------------
@@ -31,6 +31,9 @@ cannot read fails the check.
    * - clock trunks
      - ``CHECK_ODB=DB [CHECK_REPORT=FILE] openroad -no_init -threads 2 -exit scripts/report_clock_trunks.tcl``
      - routed (``5_route.odb`` on)
+   * - clock transition
+     - ``make check-clock-slew ODB=DB [SPEF_DIR=DIR]``
+     - final (``6_final.odb``), with sign-off's parasitics
 
 ``tests/checks/run_checks.sh`` runs every check on a database of the flow and on copies with one fault
 each, and fails unless each check gives the expected result (see `Tests`_). It also tests the guard of
@@ -209,6 +212,28 @@ A clock gate's ``CLK`` pin is a node inside the tree, above its gated subtree, s
 registers by that subtree's delay (1.1 to 1.8 ns at the slow corner on the trees in `Results`_). It counts
 toward the insertion delay but not the skew, as in OpenSTA's ``report_clock_latency``. The skew with the gates
 counted is printed too.
+
+Clock transition
+----------------
+
+The specification limits the transition on clock nets to 0.40 ns, which the constraints set with
+``set_max_transition -clock_path 0.40 [all_clocks]``. Sign-off's ``electrical`` check and this OpenSTA's
+``report_check_types -max_slew`` held the clock pins of the layout of commit 835164f to the design's
+0.75 ns only (runs X and Y in ``runs/signoff.rst``). ``scripts/check_clock_slew.tcl`` measures the clock
+pins itself. It reads the database with the grade's Liberty views of the cells and SRAMs at each corner,
+as sign-off reads them,
+the mode's SDC with propagated clocks, and the SPEF of that corner from ``SPEF_DIR``, by default the
+parasitics that sign-off extracted from the layout (``build/signoff/baq_rc/parasitics/CORNER.spef``), so it
+runs after sign-off. Each of the six sessions, ``func`` and ``shift`` at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95, runs in an openroad process of its own.
+
+In each session it walks both clocks from their ports through buffers, inverters, delay buffers and clock
+gates (``clock_tree_nets`` of ``flow/clock_tree.tcl``), and takes the transition at every pin of every net
+of the trees, drivers and loads, and at each clock port. A pin over the limit, which the check reads from
+the line of ``constraints/baq_rc_common.tcl`` that sets it, fails the session; so do a pin without a
+transition, fewer than 100 pins or a missing file. Each session prints its pin count, its worst pin and
+the five worst pins over the limit; ``CHECK_REPORT`` (``build/checks/clock_slew.txt`` from the make target)
+gets every pin over the limit.
 
 Clock trunks
 ------------

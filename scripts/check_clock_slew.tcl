@@ -81,16 +81,17 @@ if {$corner ni $corners || $mode ni $modes} {
 }
 set tag "check_clock_slew: $mode/$corner"
 
-# Read the database, the views of this corner, the mode's constraints and the corner's parasitics
+# Read the database, the grade's views of this corner (those that sign-off reads, signoff/baq_rc.common.toml),
+# the mode's constraints and the corner's parasitics
 read_db $odb_file
 set block [ord::get_db_block]
 set libraries [list [file join $build_dir grade sky130_fd_sc_hd__${corner}.lib]]
 foreach sram $srams {
-  lappend libraries [file join $build_dir flow lib ${sram}__${corner}.lib]
+  lappend libraries [file join $build_dir grade ${sram}__${corner}.lib]
 }
 foreach library $libraries {
   if {![file isfile $library]} {
-    fail "$mode/$corner: no Liberty view $library (make grade flow-lib)"
+    fail "$mode/$corner: no Liberty view $library (make grade)"
   }
   read_liberty $library
 }
