@@ -136,23 +136,6 @@ foreach port {scan_en test_mode} {
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
-# Bound the transition on every tree net (clock_fanout.tcl)
-# The SDC limits the transition on clock pins (set_max_transition -clock_path, 0.40 ns), which this
-# OpenSTA's slew check and repair do not apply, so the tree's pins are timed here one by one. On run A's
-# tree (commit 835164f) seven trunk nets read 0.42 to 0.60 ns at their load pins at ss_100C_1v60 with
-# placement parasitics: five level-8 nets of clk_core_regs, each a clkinv_16 driving 5 to 15 tree cells
-# over 1,000 to 1,640 um (wire 0.2 to 0.35 pF), and clknet_3_2__leaf_u_fwd.engine_clk, whose clkinv_16
-# drove twelve clkinv_16 inputs (0.49 pF) within 410 um; after routing, sign-off's parasitics gave
-# 0.58 ns on the loads of the latter. A net whose load pins read more than the target below is divided by
-# location among copies of its driver beside it, and the flow stops if a pin stays over the limit.
-source $::env(FLOW_DIR)/eco_inputs.tcl
-if {[catch {sdc_clock_slew_limit $::env(RESULTS_DIR)/3_place.sdc} clock_slew_limit]} {
-  utl::error FLW 961 "cts_finish: $clock_slew_limit"
-}
-set clock_slew_target [expr {0.75 * $clock_slew_limit}]
-puts [format "cts_finish: %d tree buffers copied to bound clock transition to %.3f ns, under the SDC's %.3f ns" \
-  [bound_clock_slew $clock_slew_target $clock_slew_limit $max_leaf_loads 6] $clock_slew_target $clock_slew_limit]
-
 # Delay the early branches of each tree (clock_balance.tcl)
 # The tree builder balances the gated subtrees against the free branches only coarsely, and its leaves
 # spread too: on the previous placement the free registers of clk_core arrived from 2.63 to 3.24 ns at

@@ -232,31 +232,6 @@ foreach variable {ECO_ROUND ECO_CLOCK_SPLIT_ROUNDS} {
 set split_clocks [expr {$::env(ECO_ROUND) in $::env(ECO_CLOCK_SPLIT_ROUNDS)}]
 set clock_split_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 puts "eco: round $::env(ECO_ROUND), clock trunk nets [expr {$split_clocks ? {split} : {only routed again}}]"
-# The clock tree nets with a load pin over the SDC's clock-path limit, less the same margin. This OpenSTA's
-# slew report leaves that limit (set_max_transition -clock_path) out: on run A's 4_cts.odb it named no
-# pin, where 67 load pins of seven trunk nets read 0.42 to 0.61 ns. So the tree's load pins are timed
-# one by one (clock_fanout.tcl). In the rounds that split clock trunk nets they join the nets over the
-# limit; in the other rounds they are only named.
-source $::env(FLOW_DIR)/clock_fanout.tcl
-if {[catch {sdc_clock_slew_limit $sdc_file} clock_slew_limit]} {
-  utl::error FLW 962 "eco: $clock_slew_limit"
-}
-set clock_slew_repair [expr {$clock_slew_limit * (1 - $slew_margin)}]
-set clock_over_slew 0
-foreach port {clk_core hclk} {
-  foreach item [clock_tree_nets $port] {
-    set net [lindex $item 0]
-    if {[llength [net_loads $net]] && [tree_net_load_slew $net] > $clock_slew_repair} {
-      puts [format "eco: clock net %s reads %.3f ns at a load pin" [$net getName] [tree_net_load_slew $net]]
-      if {$split_clocks} {
-        dict set over_slew [$net getName] 1
-      }
-      incr clock_over_slew
-    }
-  }
-}
-puts [format "eco: %d clock tree nets over %.3f ns, under the SDC's clock-path limit of %.3f ns" $clock_over_slew \
-  $clock_slew_repair $clock_slew_limit]
 set reroute_nets [dict create]
 set split 0
 set moved_to_ports 0

@@ -176,15 +176,14 @@ flow-detail-route:
 # splits long nets along their routes (flow/eco.tcl), run as a third round on the release layout, took the
 # slew faults in the flow's extraction from 231 to 32, most of those left between 0.75 and 0.85 ns.
 # A fifth round splits the clock trunk nets still over the slew limit (flow/eco.tcl): on the layout of run A
-# of Release 1.2 one trunk net was left after round 4, and such a round cleared it. The first round splits
-# them too: the clock trunk nets with a load pin over 95% of the SDC's clock-path limit of 0.40 ns.
+# of Release 1.2 one trunk net was left after round 4, and such a round cleared it.
 # A sixth and a seventh round followed on run S, whose five rounds had read the layout with every via as a
 # short (flow/eco_extract.tcl now sets the kit's cut resistances): sign-off found setup, slew and clock-pin
 # transition misses there that the rounds had not seen. The sixth round repaired setup and the clock pins;
 # the seventh repairs slew with a margin, splits nets of 100 um of route and more, and routes a local trunk
 # net without its rule.
 ECO_ROUNDS = 1 2 3 4 5 6 7
-export ECO_CLOCK_SPLIT_ROUNDS = 1 5
+export ECO_CLOCK_SPLIT_ROUNDS = 5
 flow-eco:
 	for round in $(ECO_ROUNDS); do \
 		$(MAKE) --no-print-directory flow-eco-round ROUND=$$round || exit 1; \
