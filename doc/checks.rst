@@ -217,10 +217,11 @@ Clock transition
 ----------------
 
 The specification limits the transition on clock nets to 0.40 ns, which the constraints set with
-``set_max_transition -clock_path 0.40 [all_clocks]``. Sign-off's ``electrical`` check and this OpenSTA's
-``report_check_types -max_slew`` held the clock pins of the layout of commit 835164f to the design's
-0.75 ns only (runs X and Y in ``runs/signoff.rst``). ``scripts/check_clock_slew.tcl`` measures the clock
-pins itself. It reads the database with the grade's Liberty views of the cells and SRAMs at each corner,
+``set_max_transition -clock_path 0.40 [all_clocks]``. Sign-off's ``electrical`` check passed on run X
+(``make signoff`` at 835164f, ``runs/signoff.rst``), whose layout has 73 clock pins over that limit at
+ss_100C_1v60, and this OpenSTA's ``report_check_types -max_slew -violators`` named none of them on its
+clock tree database. ``scripts/check_clock_slew.tcl`` measures the clock pins itself and stands in for that
+limit; ``make signoff`` runs it among the layout checks. It reads the database with the grade's Liberty views of the cells and SRAMs at each corner,
 as sign-off reads them,
 the mode's SDC with propagated clocks, and the SPEF of that corner from ``SPEF_DIR``, by default the
 parasitics that sign-off extracted from the layout (``build/signoff/baq_rc/parasitics/CORNER.spef``), so it
@@ -328,6 +329,15 @@ Rows that name ``grid`` are from the second macro arrangement of the placement c
      - FAIL: ``clk_core`` at slow 3.460 to 4.323 ns, skew 0.862 ns, latest ``u_lb1_o.u_ram.u_macro/clk1``;
        at fast 1.377 to 1.779 ns, skew 0.401 ns. ``hclk`` PASS: slow 1.129 to 1.153 ns, fast 0.450 to
        0.462 ns
+   * - ``bands_final`` ``6_final`` of run X (``make signoff`` at 835164f), sign-off's parasitics
+     - clock transition
+     - FAIL at ss_100C_1v60 in both modes: 668 tree nets, 6,562 pins, 73 over 0.40 ns, worst 0.5816 ns at
+       ``clkbuf_leaf_13_u_fwd.engine_clk/A`` (seven trunk nets; 6 of the pins are antenna diodes and 6 the
+       nets' drivers). PASS at tt_025C_1v80 (worst 0.3819 ns) and ff_n40C_1v95 (0.2913 ns); 187 s
+   * - ``bands_final`` ``6_final`` of run Y (run X's placement, flow of 2387871), sign-off's parasitics
+     - clock transition
+     - PASS: 597 tree nets, 6,387 pins, worst 0.3740 ns at ss, 0.2432 ns at tt, 0.1790 ns at ff, all at
+       ``clkbuf_leaf_84_clk_core_regs/A``; that layout fails the clock tree check (skew 1.043 ns at ss)
    * - ``bands_final`` ``6_final`` (routed, commit ddb5449)
      - scan flush
      - PASS: 16 chains, 4,804 flops, every pattern out after exactly the chain's length (311 cycles on the
@@ -498,6 +508,13 @@ all 13 cases gave the expected result in 241 s; ``scan_enable`` differed in 646 
      - one leaf ``clkbuf_16`` of ``clk_core`` swapped alone for a ``clkinv_16`` (``check_inverters.tcl``)
      - FAIL: 1 sink sees an inverted clock (``u_fwd.u_clock_gate.u_cell/CLK``); on the tree step's database
        of ``bands_final`` both clocks pass
+   * - ``weak_leaf`` (``make check-clock-slew-test ODB=DB [SPEF_DIR=DIR]``)
+     - the driver of the first ``clk_core`` leaf with eight or more register clock pins swapped for the
+       smallest cell of its kind (``scripts/check_clock_slew_test.tcl``), the wires and parasitics unchanged
+     - FAIL at ss and tt, naming the driver's pins: on run X's database before its fourth ECO round, with the
+       flow's extraction standing in for sign-off's (its ss file also read at tt), 78 pins over 0.40 ns at
+       ss against 73 on the unchanged copy, ``clkbuf_leaf_283_clk_core_regs`` made a clkbuf_1 (0.7472 ns
+       at its output)
    * - ``keepout_wire`` (``make flow-check-wire-test``)
      - a met2 segment of 20 um added to a routed signal net in the middle of the keep-out of a copy of
        ``6_final.odb`` (``scripts/check_floorplan_test.tcl`` with ``BAD_KIND=wire``)

@@ -490,7 +490,12 @@ T their largest difference is 0.180 ns on ``clk_core`` (``u_out.out_data[8]``) a
 both at ss_100C_1v60.
 
 The specification limits the transition on every clock net to 0.40 ns at every corner, the block's own
-clock port nets included, so drive each clock port with an edge no slower than that. The block's
+clock port nets included, so drive each clock port with an edge no slower than that. Inside the block this
+limit is missed: run X, the layout of the tree's flow (``make signoff`` at 835164f), has 73 clock pins over
+it at ss_100C_1v60, worst 0.5816 ns at ``clkbuf_leaf_13_u_fwd.engine_clk/A``, on seven trunk nets, and
+every clock pin within it at tt_025C_1v80 and ff_n40C_1v95 (worst 0.3819 and 0.2913 ns), by the project's
+clock transition check with sign-off's parasitics (``doc/checks.rst``). Run T's layout was not measured by
+that check. Sign-off's ``electrical`` check does not apply this limit. The block's
 constraints assume a ``sky130_fd_sc_hd__buf_4`` at each clock port, as at every other input. The Liberty
 views are written without these drivers, so that the chip's own drivers count in their place. Sign-off's
 clock-pin transition at the typical corner is 117.32 ps on run T, at
@@ -786,6 +791,8 @@ and derates and propagated clocks. Its worst slack, in ns (hold includes removal
 - Run T was built in steps on run S's routed database, with two ECO rounds at commits 0bdbaa3 and a415a1c
   and sign-off at commit 5c3b6b8, not by one ``make signoff`` at one commit. Release 1.8 is declared once
   one ``make signoff`` at one commit passes.
+- The clock transition limit of 0.40 ns is missed at ss_100C_1v60 on run X's layout (73 pins, worst
+  0.5816 ns; see `Clocks`_ above), and run T's was not measured.
 - LVS and DRC treat the SRAMs as black boxes and do not check inside them, and DRC does not check density.
 - The SRAMs have only a typical view in the kit, so their timing at ss and ff is scaled from it (see
   `Long-life grade`_).

@@ -746,3 +746,25 @@ since been removed from the tree is named with the commit that holds it as it ra
      - 536,812
      - ``signoff.rst``: SIGNOFF PASS (28 checks, ``lock`` not applicable); clock-trunk report 0 exceptions;
        the ECO leaf net ``clknet_leaf_3_u_inv.engine_clk_eco`` on the default rule
+   * - ``bands_final``, run X: ``make signoff`` at 835164f from an empty ``build/`` of a fresh clone
+     - final, sign-off
+     - +0.055 (sign-off, ss)
+     - 0.000
+     - +0.096 (sign-off, ff)
+     - -
+     - 0 markers between two nets in the route check; sign-off routing 0, DRC 0, LVS 11 of 11
+     - 536,812
+     - ``signoff.rst``: SIGNOFF PASS (28 checks), every figure as run W's; the clock transition check of
+       2387871 fails: 73 clock pins over 0.40 ns at ss, worst 0.5816 ns
+   * - ``bands_final``, run Y: run X's placement carried on from the clock tree at 2387871 (clock transition
+       bound at the tree step, ECO clock splits in rounds 1 and 5); ``make signoff-layout``
+     - final, sign-off
+     - +0.036 (sign-off, ss)
+     - 0.000
+     - +0.096 (sign-off, ff)
+     - 0 / 4 / 23 on met4 before the repair at global route
+     - 0 markers between two nets in the route check; sign-off routing 0, DRC 0, LVS 11 of 11
+     - 542,259
+     - ``signoff.rst``: every clock pin within 0.40 ns; SIGNOFF FAIL on ``clocks`` (port skew 0.629 ns at ss,
+       over 0.5); clock tree check: ``clk_core`` skew 1.043 ns and insertion 3.626 ns at ss; flow taken back at
+       a1944c0
