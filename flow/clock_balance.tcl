@@ -110,12 +110,29 @@ set ::clock_delay_cells {
   sky130_fd_sc_hd__clkbuf_1 0.22
 }
 
-# Return whether a delay buffer may go ahead of a tree cell of this master: a clkbuf_16, whose small input
-# the delays of ::clock_delay_cells were measured into. Ahead of a clkinv_16, with five times the input
-# capacitance (0.038 pF against 0.0075 pF at ss_100C_1v60), a delay buffer's slow edge took its branch up
-# to 0.9 ns past the estimate in a scratch run.
-proc takes_delay_buffer {master} {
-  return [regexp {__clkbuf_16$} [$master getName]]
+# Delay buffers ahead of a clkinv_16, with their delay in ns ahead of its input at ss_100C_1v60 from the
+# kit's Liberty tables (input transition 0.25 ns, 0.045 pF with a short wire; 0.23 ns of output transition).
+# A clkinv_16 has five times the input capacitance of a clkbuf_16 (0.038 pF against 0.0075 pF), and a
+# clock delay buffer's slow edge ahead of one took its branch up to 0.9 ns past the estimate in a scratch
+# run. clock_fanout.tcl's transition bound gives early branches below inverters: on run X's placement,
+# with copies beside their driver (commit a5ced2a), the registers below the copies of
+# clkbuf_3_2__f_u_fwd.engine_clk came 0.3 ns earlier than before.
+# clkbuf_4 is used nowhere else in the tree, so it marks a delay buffer too (is_delay_cell).
+set ::clock_inverter_delay_cells {
+  sky130_fd_sc_hd__clkbuf_4 0.44
+}
+
+# Return the delay buffers that may go ahead of a tree cell of this master, as {cell delay ...}: those of
+# ::clock_delay_cells ahead of a clkbuf_16, whose small input they were measured into, those of
+# ::clock_inverter_delay_cells ahead of a clkinv_16, and none ahead of any other cell
+proc delay_cells_for {master} {
+  if {[regexp {__clkbuf_16$} [$master getName]]} {
+    return $::clock_delay_cells
+  }
+  if {[regexp {__clkinv_16$} [$master getName]]} {
+    return $::clock_inverter_delay_cells
+  }
+  return {}
 }
 
 # Return the tree cells below a net, top down, through buffers, inverters and clock gates, and fill the
@@ -196,7 +213,8 @@ proc balance_clock_arrivals {port window rounds} {
     set round_buffers {}
     foreach inst $cells {
       set name [$inst getName]
-      if {![info exists sinks($name)] || ![llength $sinks($name)] || ![takes_delay_buffer [$inst getMaster]]} {
+      set choices [delay_cells_for [$inst getMaster]]
+      if {![info exists sinks($name)] || ![llength $sinks($name)] || ![llength $choices]} {
         continue
       }
       set below [lmap pin $sinks($name) {dict get $arrivals $pin}]
@@ -206,10 +224,15 @@ proc balance_clock_arrivals {port window rounds} {
         continue
       }
       # The slowest buffer that neither takes the latest pin below past the latest of the tree nor the
-      # earliest more than half the window into it
-      set limit [expr {min($room, $wanted + $window / 2)}]
+      # earliest more than half the window into it; ahead of an inverter, whose one buffer is slow, the
+      # earliest may go up to the whole window into it
+      if {$choices eq $::clock_inverter_delay_cells} {
+        set limit [expr {min($room, $wanted + $window)}]
+      } else {
+        set limit [expr {min($room, $wanted + $window / 2)}]
+      }
       set best ""
-      foreach {cell delay} $::clock_delay_cells {
+      foreach {cell delay} $choices {
         if {$delay <= $limit} {
           set best $cell
           set best_delay $delay

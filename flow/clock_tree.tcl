@@ -7,9 +7,9 @@ proc is_tree_cell {master} {
 }
 
 # Return whether a master is one that clock_balance.tcl uses for delay: the clock delay buffers and the
-# smallest clock buffer, which the tree builder (clkbuf_16 only) does not use
+# clock buffers clkbuf_1 and clkbuf_4, which the tree builder (clkbuf_16 only) does not use
 proc is_delay_cell {master} {
-  return [regexp {__(clkdlybuf4s\d+_\d+|clkbuf_1)$} [$master getName]]
+  return [regexp {__(clkdlybuf4s\d+_\d+|clkbuf_1|clkbuf_4)$} [$master getName]]
 }
 
 # Return whether a master inverts

@@ -136,6 +136,27 @@ foreach port {scan_en test_mode} {
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
+# Bound the transition on every tree net (clock_fanout.tcl)
+# The SDC limits the transition on clock pins (set_max_transition -clock_path, 0.40 ns), which this
+# OpenSTA's slew check and repair do not apply, so the tree's pins are timed here one by one. On run X's
+# tree (commit 835164f) seven trunk nets read 0.42 to 0.61 ns at their load pins at ss_100C_1v60 with
+# placement parasitics, and 73 clock pins were over 0.40 ns with sign-off's parasitics of the routed
+# layout: six level-7 and level-8 nets of clk_core_regs, each a clkinv_16 driving 5 to 15 tree cells over
+# 720 to 1,640 um (wire 0.2 to 0.35 pF), and clknet_3_2__leaf_u_fwd.engine_clk, whose clkinv_16 drove
+# twelve clkinv_16 inputs (0.49 pF) within 410 um. A net whose load pins read more than 75% of the limit
+# is divided by location among copies of its driver, each placed half way from the driver to the loads it
+# takes. On run X's placement this made 32 copies in four passes and left the worst tree load pin at
+# 0.356 ns, on the clk_core port buffer's net, which cannot take a copy. Across run X's tree, sign-off's
+# parasitics read the tree nets' load pins at 0.98 times the placement estimate on average and at up to
+# 1.37 times. The flow stops if a pin stays over the limit.
+source $::env(FLOW_DIR)/eco_inputs.tcl
+if {[catch {sdc_clock_slew_limit $::env(RESULTS_DIR)/3_place.sdc} clock_slew_limit]} {
+  utl::error FLW 961 "cts_finish: $clock_slew_limit"
+}
+set clock_slew_target [expr {0.75 * $clock_slew_limit}]
+puts [format "cts_finish: %d tree buffers copied to bound clock transition to %.3f ns, under the SDC's %.3f ns" \
+  [bound_clock_slew $clock_slew_target $clock_slew_limit $max_leaf_loads 6] $clock_slew_target $clock_slew_limit]
+
 # Delay the early branches of each tree (clock_balance.tcl)
 # The tree builder balances the gated subtrees against the free branches only coarsely, and its leaves
 # spread too: on the previous placement the free registers of clk_core arrived from 2.63 to 3.24 ns at

@@ -42,6 +42,22 @@ proc sdc_design_slew_limit {sdc_file} {
   return $limit
 }
 
+# The clock slew limit in ns, the smallest of the lines set_max_transition -clock_path VALUE
+# [get_clocks {NAME}] of an SDC that OpenSTA wrote
+proc sdc_clock_slew_limit {sdc_file} {
+  if {![file isfile $sdc_file]} {
+    error "no SDC $sdc_file"
+  }
+  set channel [open $sdc_file]
+  set text [read $channel]
+  close $channel
+  set values [regexp -all -inline -line {^set_max_transition -clock_path ([0-9.]+) \[get_clocks \{\S+\}\]$} $text]
+  if {![llength $values]} {
+    error "no clock slew limit (set_max_transition -clock_path) in $sdc_file"
+  }
+  return [tcl::mathfunc::min {*}[lmap {line value} $values {set value}]]
+}
+
 # The trunk nets named in the exception lines of a clock-trunk report (scripts/report_clock_trunks.tcl),
 # each once. The report ends with its summary line only when it ran to the end.
 proc trunk_report_exceptions {report_file} {

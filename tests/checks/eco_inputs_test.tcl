@@ -38,6 +38,8 @@ expect_error "cut resistances without via4" {kit_cut_resistances $cases/cuts_no_
 expect_error "cut resistances of a missing file" {kit_cut_resistances $cases/missing.tech} missing.tech
 expect_value "design slew limit" {sdc_design_slew_limit $cases/slew_good.sdc} 0.7500
 expect_error "design slew limit missing" {sdc_design_slew_limit $cases/slew_no_limit.sdc} slew_no_limit.sdc
+expect_value "clock slew limit" {sdc_clock_slew_limit $cases/slew_good.sdc} 0.4000
+expect_error "clock slew limit missing" {sdc_clock_slew_limit $cases/slew_no_clock_limit.sdc} slew_no_clock_limit.sdc
 expect_value "trunk report exceptions" {trunk_report_exceptions $cases/trunks_good.txt} {net200 net300}
 expect_error "unfinished trunk report" {trunk_report_exceptions $cases/trunks_unfinished.txt} trunks_unfinished.txt
 
@@ -45,4 +47,4 @@ if {$failures} {
   puts "eco_inputs_test: FAIL $failures cases"
   exit 1
 }
-puts "eco_inputs_test: PASS 7 cases"
+puts "eco_inputs_test: PASS 9 cases"
