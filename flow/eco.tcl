@@ -224,7 +224,7 @@ set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 # split so: sign-off then found no slew fault at any corner, setup +0.047 ns and hold +0.091 ns, and the clock
 # tree check a clk_core skew of 0.591 ns at ss (runs/route/eco_clock_split_trial.rst). In rounds 1 to 4
 # clock nets are only routed again, as before.
-foreach variable {ECO_ROUND ECO_CLOCK_SPLIT_ROUNDS} {
+foreach variable {ECO_ROUND ECO_CLOCK_SPLIT_ROUNDS ECO_CLOCK_DETOUR_ROUNDS} {
   if {![info exists ::env($variable)]} {
     utl::error FLW 889 "eco: $variable is not set (flow/flow.mk sets it)"
   }
@@ -498,6 +498,22 @@ foreach port {clk_core hclk} {
   }
 }
 puts "eco: $far_leaves clock leaves with a buffer added for $far_registers far registers"
+
+# Give the loads of a clock tree net that its route takes round an SRAM row a copy of their driver at the
+# row's nearest channel (flow/clock_detours.tcl), in the rounds that ECO_CLOCK_DETOUR_ROUNDS names. The
+# specification limits the transition on clock nets to 0.40 ns (the SDC's set_max_transition -clock_path);
+# a net whose load pins read over 90% of it with the extracted parasitics is examined. Only the last round
+# does this, so that the rounds before it stay as run Z ran them, and its own repair and the route
+# clean-up follow it.
+if {$::env(ECO_ROUND) in $::env(ECO_CLOCK_DETOUR_ROUNDS)} {
+  source $::env(FLOW_DIR)/clock_detours.tcl
+  if {[catch {sdc_clock_slew_limit $sdc_file} clock_slew_limit]} {
+    utl::error FLW 973 "eco: $clock_slew_limit"
+  }
+  set detour_target [expr {0.9 * $clock_slew_limit}]
+  puts [format "eco: %d driver copies for clock loads behind SRAM rows, for nets over %.3f ns (the SDC's clock\
+    limit %.3f ns)" [repair_clock_detours $detour_target] $detour_target $clock_slew_limit]
+}
 # Every net gets a placement estimate, and the extracted parasitics then replace it on every net that the
 # SPEF holds; a net that the repair makes or changes is estimated again from placement. With the SPEF
 # alone, the nets that the repair made had no parasitics at all (EST-0027, wire-load models): on

@@ -181,9 +181,12 @@ flow-detail-route:
 # short (flow/eco_extract.tcl now sets the kit's cut resistances): sign-off found setup, slew and clock-pin
 # transition misses there that the rounds had not seen. The sixth round repaired setup and the clock pins;
 # the seventh repairs slew with a margin, splits nets of 100 um of route and more, and routes a local trunk
-# net without its rule.
-ECO_ROUNDS = 1 2 3 4 5 6 7
+# net without its rule. An eighth round gives the clock loads that a net's route takes round an SRAM row a
+# driver copy at the row's channel (flow/clock_detours.tcl): on run Z one trunk net's route went round
+# u_lb1_o and read 0.508 ns at ss against the clock limit of 0.40 ns.
+ECO_ROUNDS = 1 2 3 4 5 6 7 8
 export ECO_CLOCK_SPLIT_ROUNDS = 5
+export ECO_CLOCK_DETOUR_ROUNDS = 8
 flow-eco:
 	for round in $(ECO_ROUNDS); do \
 		$(MAKE) --no-print-directory flow-eco-round ROUND=$$round || exit 1; \
