@@ -236,6 +236,11 @@ transition, fewer than 100 pins or a missing file. Each session prints its pin c
 the five worst pins over the limit; ``CHECK_REPORT`` (``build/checks/clock_slew.txt`` from the make target)
 gets every pin over the limit.
 
+``scripts/probe_tree_slew.tcl`` is no check: it prints the worst transition of every tree net at
+ss_100C_1v60 with placement parasitics or with a SPEF file (``PROBE_ODB``, ``PROBE_SPEF``,
+``PROBE_FLOOR``), and judges nothing. The run records compare the tree step's estimates with routed
+parasitics by it (``runs/route/clock_slew_bound.rst``).
+
 Clock trunks
 ------------
 
@@ -338,6 +343,16 @@ Rows that name ``grid`` are from the second macro arrangement of the placement c
      - clock transition
      - PASS: 597 tree nets, 6,387 pins, worst 0.3740 ns at ss, 0.2432 ns at tt, 0.1790 ns at ff, all at
        ``clkbuf_leaf_84_clk_core_regs/A``; that layout fails the clock tree check (skew 1.043 ns at ss)
+   * - ``bands_final`` ``6_final`` of run Z (``make signoff`` at cb541bd), sign-off's parasitics
+     - clock transition
+     - FAIL at ss_100C_1v60 in both modes: 712 tree nets, 6,668 pins, 4 over 0.40 ns, worst 0.5085 ns at
+       ``clkbuf_5_23_0_clk_core_regs_split_0_split_0/A``, the pins of one trunk net routed round
+       ``u_lb1_o``; PASS at tt_025C_1v80 (0.3251 ns) and ff_n40C_1v95 (0.2394 ns)
+   * - ``bands_final`` ``6_final`` of run Z2 (run Z with the eighth ECO round of 6a8f177), sign-off's
+       parasitics
+     - clock transition
+     - PASS: 713 tree nets, 6,670 pins, worst 0.3511 ns at ss, 0.2158 ns at tt, 0.1588 ns at ff, all at
+       ``clkbuf_leaf_277_clk_core_regs/A``, in both modes
    * - ``bands_final`` ``6_final`` (routed, commit ddb5449)
      - scan flush
      - PASS: 16 chains, 4,804 flops, every pattern out after exactly the chain's length (311 cycles on the

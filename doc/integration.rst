@@ -18,6 +18,16 @@ pass too. Release 1.8 is declared once one ``make signoff`` at one commit passes
 this guide was measured on run T unless it names another run. What the block leaves open is listed under
 `Known limits and open items`_.
 
+Run Z2 (``runs/signoff.rst``) is the layout that the tree's flow makes: run Z's ``make signoff`` at commit
+cb541bd up to its seventh ECO round, carried on at commit 6a8f177 with the eighth ECO round, finishing and
+``make signoff-layout``. It has run T's RTL and constraints (commit b3bfdbe) and its outline, a clock tree
+whose every pin is within the specification's 0.40 ns of transition, and passes sign-off (28 checks,
+``lock`` not applicable) and every own check. Its figures differ from run T's in
+detail: setup at ss +0.056 ns, hold at ff +0.095 ns, sign-off's mean ``clk_core`` arrival at the registers
+3.094 ns at ss, 1.703 ns at tt and 1.170 ns at ff (``hclk`` 0.895, 0.498 and 0.345 ns), ``clk_core`` port
+skew 0.220 ns at ss. Its views are written by ``make handoff`` as run T's are; take them from a build of
+the tree's commit, and the tables below as run T's.
+
 Revisions
 ---------
 
@@ -490,11 +500,11 @@ T their largest difference is 0.180 ns on ``clk_core`` (``u_out.out_data[8]``) a
 both at ss_100C_1v60.
 
 The specification limits the transition on every clock net to 0.40 ns at every corner, the block's own
-clock port nets included, so drive each clock port with an edge no slower than that. Inside the block this
-limit is missed: run X, the layout of the tree's flow (``make signoff`` at 835164f), has 73 clock pins over
-it at ss_100C_1v60, worst 0.5816 ns at ``clkbuf_leaf_13_u_fwd.engine_clk/A``, on seven trunk nets, and
-every clock pin within it at tt_025C_1v80 and ff_n40C_1v95 (worst 0.3819 and 0.2913 ns), by the project's
-clock transition check with sign-off's parasitics (``doc/checks.rst``). Run T's layout was not measured by
+clock port nets included, so drive each clock port with an edge no slower than that. Inside the block run
+Z2 meets it: every clock pin is within 0.40 ns in both modes at every corner, worst 0.3511 ns at
+ss_100C_1v60 (``clkbuf_leaf_277_clk_core_regs/A``), 0.2158 ns at tt_025C_1v80 and 0.1588 ns at
+ff_n40C_1v95, by the project's clock transition check with sign-off's parasitics (``doc/checks.rst``). Run
+X (``make signoff`` at 835164f) had 73 clock pins over it at ss, and run T's layout was not measured by
 that check. Sign-off's ``electrical`` check does not apply this limit. The block's
 constraints assume a ``sky130_fd_sc_hd__buf_4`` at each clock port, as at every other input. The Liberty
 views are written without these drivers, so that the chip's own drivers count in their place. Sign-off's
@@ -791,8 +801,9 @@ and derates and propagated clocks. Its worst slack, in ns (hold includes removal
 - Run T was built in steps on run S's routed database, with two ECO rounds at commits 0bdbaa3 and a415a1c
   and sign-off at commit 5c3b6b8, not by one ``make signoff`` at one commit. Release 1.8 is declared once
   one ``make signoff`` at one commit passes.
-- The clock transition limit of 0.40 ns is missed at ss_100C_1v60 on run X's layout (73 pins, worst
-  0.5816 ns; see `Clocks`_ above), and run T's was not measured.
+- The clock transition limit of 0.40 ns is met on run Z2 (worst 0.3511 ns at ss; see `Clocks`_ above).
+  Run T's layout, which the figures of this guide describe, was not measured by that check. Run Z2 was
+  built in two steps, and one ``make signoff`` at the tree's commit has not been run.
 - LVS and DRC treat the SRAMs as black boxes and do not check inside them, and DRC does not check density.
 - The SRAMs have only a typical view in the kit, so their timing at ss and ff is scaled from it (see
   `Long-life grade`_).

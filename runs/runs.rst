@@ -768,3 +768,35 @@ since been removed from the tree is named with the commit that holds it as it ra
      - ``signoff.rst``: every clock pin within 0.40 ns; SIGNOFF FAIL on ``clocks`` (port skew 0.629 ns at ss,
        over 0.5); clock tree check: ``clk_core`` skew 1.043 ns and insertion 3.626 ns at ss; flow taken back at
        a1944c0
+   * - ``bands_*``, tree step on run X's placement at cb541bd and three variants of its transition bound
+       (copies half way to their loads, target 0.30 ns)
+     - global route (the chosen variant)
+     - 0.000 (after the step's repair)
+     - -
+     - +0.05
+     - 0 / 0 / 0
+     - -
+     - -
+     - ``route/clock_slew_bound.rst``: 32 copies, worst tree load pin 0.356 ns with placement parasitics
+       (run X 0.606); ``clk_core`` skew at ss 0.314 ns; copies at their loads' middle diverged
+   * - ``bands_final``, run Z: ``make signoff`` at cb541bd from an empty ``build/`` of a fresh clone
+     - final, sign-off
+     - +0.056 (sign-off, ss)
+     - 0.000
+     - +0.095 (sign-off, ff)
+     - 0 / 0 / 0
+     - 0 markers between two nets in the route check; sign-off routing 0, DRC 0, LVS 11 of 11
+     - 539,196
+     - ``signoff.rst``: SIGNOFF PASS (28 checks); clock transition check FAIL, 4 pins of one net over
+       0.40 ns at ss, worst 0.5085 ns (run X 73 pins, 0.5816 ns); ``clk_core`` skew at ss 0.583 ns
+   * - ``bands_final``, run Z2: run Z's layout after round 7 carried on at 6a8f177 (eighth ECO round,
+       route check, finishing, ``make signoff-layout``)
+     - final, sign-off
+     - +0.056 (sign-off, ss)
+     - 0.000
+     - +0.095 (sign-off, ff)
+     - -
+     - 0 markers between two nets in the route check; sign-off routing 0, DRC 0, LVS 11 of 11
+     - 539,258
+     - ``signoff.rst``: SIGNOFF PASS (28 checks) and every own check: every clock pin within 0.40 ns, worst
+       0.3511 ns at ss; ``clk_core`` skew at ss 0.393 ns, port skew 0.220 ns
